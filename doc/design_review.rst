@@ -1,0 +1,174 @@
+Cuanza-TTD design review
+========================
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it. Rows R1 to R12 are the faults found then,
+and rows S1 to S5 the faults found in a second pass over the fixed plan. Each
+fix is described as it is now built and specified in the Cuanza-TTD interface
+specification. None of the tests or runs has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - R1
+     - A switch accepted just after ``ring_en`` rose loaded the matrix in the
+       first tiles and was refused by the later ones, while every feeder took
+       the new coarse delays. A ring or core reset in mid-swap split it the
+       same way.
+     - high
+     - One decision in the top, never refused by a tile. The top decides on
+       the early busy flag and the tiles on the late flag, which rises two
+       ``ring_clk`` cycles later, so a swap is over before any tile can see
+       it. A core reset sets every active matrix and delay in one cycle, and
+       a ring reset keeps the shadows.
+     - switch_sweep, switch_reset
+     - to run
+   * - R2
+     - With one extra stage at the output end only, the beam-sum latency was
+       19 cycles, which sends beams 0-7 out on odd cycles.
+     - high
+     - One transit stage at each end, so the latency is 20 and even. No other
+       stage is allowed on the cascade.
+     - ``bsum_latency_cycles`` printed by every run and equal to 20
+     - to run
+   * - R3
+     - Port delays counted from an ideal clock at the pin made a ``bsum_out``
+       register launched at 595 ps about 140 ps late, and the element inputs
+       missed hold by about 280 ps.
+     - high
+     - Port delays count from the mean clock arrival at our registers
+       (``at_mean_arrival``), and the pin registers sit within sign-off's
+       window around that mean.
+     - sign-off port budgets and clock checks at the top, flat timing
+     - to run
+   * - R4
+     - After a core reset alone, old history, windows and matrices went into
+       valid sums for up to about 250 samples. At power-up an unwritten SRAM
+       word read X and reached ``bsum_out``.
+     - medium
+     - The feeder outputs zero for a sample not written since the lock, each
+       tile adds zero until its window has refilled, and the active matrices
+       and delays reset to a default. A sweep of zero writes was rejected,
+       since it costs 256 cycles of reset and the windows still need clearing.
+     - core_reset, the four-state reset simulation
+     - to run
+   * - R5
+     - With aligned blocks all four elements of a feeder finished a block in
+       one cycle, and the last one's write staging was overwritten before its
+       write slot.
+     - medium
+     - Element ``i`` starts its blocks ``i`` samples later, so one block
+       completes in every sample period and is written in its even slot.
+     - workload, the feeder's SRAM-access assertions
+     - to run
+   * - R6
+     - A jump of the coarse delay (101 to 150) needed blocks that neither
+       staging block held, and the first samples after it belonged to neither
+       delay.
+     - medium
+     - The feeder blanks the element after a change, now for eight samples
+       (S5). A third staging block with prefetch was rejected, since it still
+       left some cases wrong.
+     - delay_jumps
+     - to run
+   * - R7
+     - Tile origins at 20, 136, 252 and 368 um put the columns at different
+       offsets to the M3 and M5 tracks, a mirrored feed pin half a pitch off
+       its partner, and M4 pins on the grid in one row only.
+     - medium
+     - Tile width, channels, margins and column step are multiples of
+       0.432 um and the row step of 0.192 um. M3 and M5 tracks start half a
+       pitch from the origin at both levels.
+     - the aligned-pin check script, the CI floorplan check
+     - to run
+   * - R8
+     - With one fan-out stage, ``elem_valid`` reached the far feeders, about
+       500 um away, a cycle after their samples, and live data was written as
+       zeros.
+     - low
+     - Two lane stages, with ``elem_valid`` carried alongside the lanes.
+     - workload, setup timing of the placed top
+     - to run
+   * - R9
+     - ``D_MAX`` taken as 256 samples less the staging gave about 244, while a
+       block is overwritten only by the block 64 later.
+     - low
+     - ``D_MAX`` = 259, derived from the last read of a block before its
+       overwrite. Values outside the range are clamped.
+     - delay_limits
+     - to run
+   * - R10
+     - The floorplan counted 644 beam pins where the ports give 642.
+     - low
+     - The floorplan now has 642 beam pins.
+     - the pin-order check in CI
+     - to run
+   * - R11
+     - In shift ``ring_clk`` runs at 10 ns, so a 10 ns output delay on
+       ``ring_out`` left -30 ps before clock-to-output and route.
+     - low
+     - Ring budgets of 10 ns in ``func`` only, and 4 ns on every port in
+       ``shift``.
+     - sign-off port budgets and clock checks at the top, flat timing, in
+       mode ``shift``
+     - to run
+   * - R12
+     - Beams 0-7 reach each tile's adder one cycle off the chip's phase, so a
+       tile that served beams 0-7 on the chip's even cycle added beam 8's taps
+       into beam 0. Following the ``odd`` bit alone let the window change
+       between the two halves of a sample.
+     - high
+     - Each tile takes its half from the ``odd`` bit at its input, loads its
+       window and matrix only between an odd and the next even word, and gets
+       its feed in the matching phase.
+     - workload, the tile's window-stability assertion
+     - to run
+   * - S1
+     - A switch just after a ring load was accepted by the top but blocked in
+       the tiles, because the late flag fell after the early flag.
+     - high
+     - The late flag falls one ``ring_clk`` cycle before the early flag.
+     - switch_sweep
+     - to run
+   * - S2
+     - A switch soon after a core reset played stale or never-written history
+       into valid beams.
+     - medium
+     - The feeder outputs zero unless the source sample was written since the
+       lock (``n - D >= 4``), which also holds after every delay change.
+     - stale_history
+     - to run
+   * - S3
+     - A ring reset during a load ended with a displaced matrix that read as
+       loaded.
+     - medium
+     - ``ring_en`` is ignored after a ring reset until it is sampled low, and
+       the ring reads as loaded only after a whole multiple of ``L`` shifts.
+     - ring_reset
+     - to run
+   * - S4
+     - A controller that marks its data with ``ring_en`` lost the first bits
+       of every load.
+     - high
+     - ``ring_en`` and ``ring_in`` are delayed together by four edges inside
+       the chip, so each cycle with ``ring_en`` high shifts exactly one bit.
+     - ring_readback
+     - to run
+   * - S5
+     - Blanking four samples after a coarse-delay change did not cover every
+       jump, so wrong samples could follow the blanked ones.
+     - medium
+     - Eight blanked samples (two blocks).
+     - delay_jumps
+     - to run
+
+The testbench also runs stream_phase (gaps in the streams and ``elem_valid`` on
+the wrong phase) and saturation (full-scale input on the fractional phases),
+which cover cases that no fault above names.
