@@ -260,7 +260,8 @@ sample ``m`` is
 
     ``P_k(m, b) = sum over i of window_i(N, M_k[i][b])``, I and Q separately,
 
-which fits 12 bits. ``contribution`` for beam ``b`` of sample ``m`` is the sum
+which fits 12 bits. A tap index of ``4W`` or more (possible when ``4W`` is not
+a power of two) selects a zero tap. ``contribution`` for beam ``b`` of sample ``m`` is the sum
 of ``P_k(m, b)`` over the eight tiles. A tile contributes zero while its window
 holds samples from before the lock: ``P_k(m, b) = 0`` for ``N < W + 2``.
 
@@ -315,10 +316,11 @@ The tiles follow the top's segment in ring order ``r`` = 0 to 7: tiles 0, 7,
 1, 6, 2, 5, 3, 4 (each column's lower tile, then its upper tile). A tile
 segment has ``2 + 16 * 4 * ceil(log2(4W))`` bits.
 
-Read-only bits take the value of their status whenever the ring is not
-shifting, and shift like the other bits during a burst, so a burst shifts out
-the status as it was when the burst began. The value shifted into them is
-lost.
+Read-only bits take the value of their status in every ``ring_clk`` cycle in
+which the late busy flag is low, and shift like the other bits during a burst,
+so a burst shifts out the status as it was when the burst began. The value
+shifted into them is lost once the late flag falls at the end of a complete
+load.
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +347,21 @@ Let ``ring_en`` be sampled high at ring edge ``k``. The early busy flag is high
 after edge ``k``, the late busy flag after edge ``k + 2``, and the shift of
 that bit happens at edge ``k + 4``. When the last high ``ring_en`` was sampled
 at edge ``k'``, its shift happens at edge ``k' + 4``, the late flag falls at
-edge ``k' + 5`` and the early flag at edge ``k' + 6``. The top accepts a beam
+edge ``k' + 5`` (if the shifts since the ring reset are then a whole multiple
+of ``L``, else when they next are) and the early flag at edge ``k' + 6``. The top accepts a beam
 switch only while it sees the early flag low and ``loaded`` high. Each tile
 loads its active matrix only while its own synchronizer shows the late flag
 low. An accepted swap is over in every tile before the late flag can rise, and
 no tile can see the late flag fall later than the top sees the early flag
 fall, so a swap is never split between tiles.
 
-A controller may pause ``ring_en`` in a burst. It must shift a whole multiple
-of ``L`` bits for the ring to read as ``loaded`` again.
+A controller may pause ``ring_en`` in a burst. The late flag then stays high
+for as long as the number of bits shifted since the ring reset is not a whole
+multiple of ``L``, so a paused burst keeps every bit, including those that sit
+in read-only positions. The ring reads as ``loaded`` again only after a whole
+multiple of ``L`` bits. The early flag follows the shifting alone and falls
+during a pause, but the top refuses every beam switch while the ring is not
+loaded.
 
 Beam switch
 -----------
@@ -612,5 +620,7 @@ All counts are at the tile's ports, in ``clk_core`` cycles.
   acts at edge ``E + 1``. ``ring_rst_n`` likewise on ``ring_clk``.
 - The segment shifts at each ``ring_clk`` edge at which ``ring_en`` is high:
   position 0 takes ``ring_in`` and position ``q`` takes position ``q - 1``.
-  ``ring_out`` is position 257 itself.
+  ``ring_out`` is position 257 itself. Positions 0 and 1 take the
+  synchronized status in every cycle in which ``ring_busy`` is low and
+  ``ring_en`` is low.
 - Feedthroughs are plain wires, with no register.
