@@ -1,0 +1,59 @@
+# Commands of synthesis, place and route, simulation and equivalence
+
+THREADS ?= 4
+
+SYNTH      = gatesyn
+SYNTH_REF  = gatesyn ref
+PNR        = laypnr -threads $(THREADS) -no_splash -exit
+SIM        = poppy
+EQUIV      = eqcheck
+
+# Synthesis: $(1) log file; the SYNTH_* settings come from the environment.
+# A constraint that fails or matches nothing stops the run.
+run_synth = $(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }; \
+  ! grep -E 'SDC-00[0-9]' $(1)
+
+# Synthesis messages worth a look: a relaxed clock and a failed proof
+synth_notes = grep -h -E 'FLOW-040|PROOF-001' $(1) || true
+
+# Place and route: $(1) script, $(2) log file
+run_pnr = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# Equivalence of a gate netlist with the RTL.
+# $(1) work folder (a real path, no link on the way), $(2) top, $(3) RTL files,
+# $(4) netlist, $(5) Liberty files, $(6) clocks, $(7) inputs held, as name=value,
+# $(8) the folder of synthesis stages, which guides the search.
+# The reference and the netlist go into a folder below the work folder, since
+# the checker takes only files below its current folder.
+quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+held_map = {$(subst @,$(space),$(subst $(space),$(comma)$(space),$(subst =,:@,$(1))))}
+define run_equiv
+rm -rf $(1) && mkdir -p $(1)/design
+$(SYNTH_REF) --top $(2) $(addprefix --lib ,$(5)) --findings $(1)/findings.txt \
+  -o $(1)/design/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
+cp $(4) $(1)/design/netlist.v
+cp -r $(8) $(1)/design/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['design/reference.v', 'design/reference.v.boxes']" \
+  "  - ['design/netlist.v', 'design/reference.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: $(call quoted_list,$(5))" \
+  "registers: paired" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: $(call quoted_list,$(6))" \
+  "constants: $(call held_map,$(7))" \
+  "hints: ['design/stages']" \
+  "threads: $(THREADS)" \
+  "report_json: report.json" \
+  "log_file: equiv.log" > $(1)/job.yaml
+cd $(1) && start=$$(date +%s); $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
+  grep -h 'Verdict' run.log; exit $$status
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
