@@ -106,7 +106,7 @@ zero until its windows refill (status bit ``ready``).
 Configuration ring and beam switch
 ----------------------------------
 
-The ring holds ``L`` = 2356 bits, so a full load takes about 47.1 us at
+The ring holds ``L`` = 2868 bits, so a full load takes about 57.4 us at
 50 MHz. Its map and bit order are in the interface specification, section
 Configuration ring. We load and switch as follows.
 

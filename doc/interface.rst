@@ -5,7 +5,7 @@ Cuanza-TTD forms 16 beams from 32 antenna elements by true time delay and adds
 them onto the beam sums of the previous chip of the panel. This page fixes what
 is seen at the ports and at the configuration ring, cycle by cycle, so that a
 testbench and a reference model can be written from it alone. Numbers are given
-for the planned window depth ``WINDOW_DEPTH`` = 4 (written ``W``); where a
+for the chosen window depth ``WINDOW_DEPTH`` = 6 (written ``W``); where a
 number follows ``W`` the rule is given too.
 
 Clocks and sample phase
@@ -254,7 +254,7 @@ Tile ``k`` processes beam sample ``m`` with a window whose newest sample is
 
     ``N = m + k - 5``.
 
-Each tile has an active delay matrix ``M_k[i][b]`` of tap indices (4 bits,
+Each tile has an active delay matrix ``M_k[i][b]`` of tap indices (``ceil(log2(4W))`` = 5 bits,
 local element ``i``, beam ``b`` = 0 to 15). Its contribution to beam ``b`` of
 sample ``m`` is
 
@@ -277,7 +277,7 @@ programmed delay is therefore 16 cycles at most. The beam-sum latency is 20.
 Configuration ring
 ------------------
 
-The ring is one shift register of ``L`` = 2356 bits on ``ring_clk``. Each
+The ring is one shift register of ``L`` = 2868 bits on ``ring_clk``. Each
 ``ring_clk`` cycle in which ``ring_en`` is sampled high shifts the ring by
 exactly one position, taking the ``ring_in`` bit sampled in that same cycle.
 The shift itself takes place four ``ring_clk`` edges later (the bits are
@@ -305,11 +305,11 @@ contents leave at ``ring_out`` in the order ``q = L-1`` down to 0.
      - top status ``phase_error_toggle`` (read only)
    * - ``4 + 9e + t``
      - bit ``t`` of shadow coarse delay of element ``e`` (0 to 31)
-   * - ``292 + 258r + 0``
+   * - ``292 + 322r + 0``
      - tile status ``ready`` of the ``r``-th tile in ring order (read only)
-   * - ``292 + 258r + 1``
+   * - ``292 + 322r + 1``
      - tile status ``swap_toggle`` (read only)
-   * - ``292 + 258r + 2 + 4(16i + b) + t``
+   * - ``292 + 322r + 2 + 5(16i + b) + t``
      - bit ``t`` of shadow tap index for local element ``i``, beam ``b``
 
 The tiles follow the top's segment in ring order ``r`` = 0 to 7: tiles 0, 7,
@@ -359,9 +359,8 @@ A controller may pause ``ring_en`` in a burst. The late flag then stays high
 for as long as the number of bits shifted since the ring reset is not a whole
 multiple of ``L``, so a paused burst keeps every bit, including those that sit
 in read-only positions. The ring reads as ``loaded`` again only after a whole
-multiple of ``L`` bits. The early flag follows the shifting alone and falls
-during a pause, but the top refuses every beam switch while the ring is not
-loaded.
+multiple of ``L`` bits. The early flag stays high for as long as the late flag
+does, and the top refuses every beam switch while the ring is not loaded.
 
 Beam switch
 -----------

@@ -26,13 +26,13 @@ quantity                 value
 =======================  ==========================================================
 ``clk_core``             1.0 GHz, so a sample period is two cycles (even and odd)
 element sample           8-bit I and 8-bit Q, two's complement, 500 MS/s
-window depth ``W``       4 samples, accepted from 3 to 6
-taps per element         ``4W`` = 16, so a tap index has ``ceil(log2(4W))`` = 4 bits
+window depth ``W``       6 samples, accepted from 3 to 6
+taps per element         ``4W`` = 24, so a tap index has ``ceil(log2(4W))`` = 5 bits
 tap                      10-bit I and Q, in quarters of an input step
 partial sum of a tile    12-bit I and Q
 beam sum                 20-bit I and Q, exact, modulo ``2**20``
 coarse delay             9 bits, legal range 4 to 259 samples
-configuration ring       ``L`` = 2356 bits on ``ring_clk`` at 50 MHz
+configuration ring       ``L`` = 2868 bits on ``ring_clk`` at 50 MHz
 =======================  ==========================================================
 
 A full panel adds at most 16 chips x 32 elements x 512, which is ``2**18``, so
@@ -79,7 +79,7 @@ a single stage the far feeders saw the valid one cycle after their samples.
 Tile
 ~~~~
 
-The tile holds about 25,000 cells at ``W`` = 4 (est.).
+The tile was planned at about 25,000 cells at ``W`` = 4 (est.). The first synthesis gave 17,787 cells at ``W`` = 4, 20,028 at 5 and 21,617 at 6, so ``W`` = 6 comes nearest the estimate and is the depth we build.
 
 ==============  ============================================================
 unit            content
@@ -89,11 +89,12 @@ interpolators   three 4-tap phase filters per element, with I on the even and Q 
 window          ``4W`` taps of 20 bits per element, loaded once per sample period under a clock gate
 crossbar        32 selectors (4 elements x 8 beams), each ``4W``:1 of 20 bits, beams 0-7 on even words and 8-15 on odd words
 beam adders     per slot, the four picked taps into a 12-bit partial sum one cycle ahead, then the add onto the incoming sum
-delay matrix    a shadow bank (the tile's ring segment, ``ring_clk``) and an active bank (``clk_core``) of 64 entries of 4 bits
+delay matrix    a shadow bank (the tile's ring segment, ``ring_clk``) and an active bank (``clk_core``) of 64 entries of 5 bits
 ==============  ============================================================
 
-The crossbar is the largest unit. Each of its 640 bit selectors is a 16:1
-multiplexer, about 9,600 two-input multiplexers in all (est.).
+The crossbar is the largest unit. Each of its 640 bit selectors is a ``4W``:1
+multiplexer (24:1 at ``W`` = 6), about 14,700 two-input multiplexers in all
+(est.).
 
 The tile takes its crossbar half from the ``odd`` bit of the word at its own
 input, not from a chip-wide phase. The window and the active matrix load only
@@ -217,7 +218,7 @@ Configuration ring and beam switch
 
 The ring runs from ``ring_in`` through the top's segment (4 status bits and
 32 coarse delays of 9 bits, 292 bits) and then through the tiles in the order
-0, 7, 1, 6, 2, 5, 3, 4 (258 bits each) to ``ring_out``. Each column's ring
+0, 7, 1, 6, 2, 5, 3, 4 (322 bits each) to ``ring_out``. Each column's ring
 goes up through the lower tile's feedthrough into the upper tile and comes back
 down through the lower tile. The map is in the interface specification,
 section Configuration ring.

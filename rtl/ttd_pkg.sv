@@ -3,7 +3,7 @@
 package ttd_pkg;
 
   // Window depth in samples, legal 3 to 6
-  localparam int WINDOW_DEPTH = 4;
+  localparam int WINDOW_DEPTH = 6;
 
   localparam int TAP_COUNT = 4 * WINDOW_DEPTH;
   localparam int SELECT_WIDTH = $clog2(TAP_COUNT);
