@@ -1,0 +1,348 @@
+// Cycle model of one tile at its own ports
+package tile_reference_pkg;
+  import reference_pkg::*;
+
+  typedef struct {
+    real t_lo;
+    real t_hi;
+    bit value;
+  } tile_change_t;
+
+  typedef struct {
+    longint cycle;
+    bit [319:0] data;
+    bit valid;
+    bit odd;
+    bit swap;
+    bit accepted;
+    bit known;
+    int sum_i[SLOTS];
+    int sum_q[SLOTS];
+  } tile_word_t;
+
+  localparam int TILE_STATUS_READY = 0;
+  localparam int TILE_STATUS_SWAP = 1;
+  localparam int TILE_SYNC_MARGIN = 4;
+  localparam int FEED_LEAD = 4;
+  localparam real TILE_STATUS_MARGIN_NS = 70.0;
+  localparam real TILE_NEVER = 1.0e30;
+
+  class tile_reference;
+
+    real core_period = 1.0;
+    real ring_period = 20.0;
+    string error_text = "";
+
+    // Core domain
+    longint core_next = 0;
+    bit rst_registered = 1;
+    bit accepting = 1;
+    bit powered = 0;
+    int feed_i[TILE_ELEMENTS][64];
+    int feed_q[TILE_ELEMENTS][64];
+    longint feed_cycle[64];
+    longint feed_count = 0;
+    longint newest = -1;
+    int tap_active[TILE_ELEMENTS][BEAMS];
+    bit swap_toggle = 0;
+    bit ready = 0;
+    longint swap_loads = 0;
+    tile_word_t words[$];
+    real load_times[$];
+
+    // ring_busy as the synchronizer in the core domain sees it
+    bit busy_pin = 1;
+    real busy_edges[$];
+
+    // Statuses
+    tile_change_t status_changes[2][$];
+
+    // Ring segment
+    bit seg_value[SEGMENT_BITS];
+    bit seg_known[SEGMENT_BITS];
+    real seg_tag_time[SEGMENT_BITS];
+    int seg_tag[SEGMENT_BITS];
+    int capture_state[2];
+    real capture_time[2];
+    bit ring_rst_registered = 1;
+    bit ring_accepting = 1;
+    bit ring_powered = 0;
+    real capture_unknown_until = TILE_NEVER;
+
+    function new();
+      foreach (seg_known[q])
+        seg_known[q] = 0;
+      foreach (capture_state[s])
+        capture_state[s] = 2;
+      foreach (tap_active[i, b])
+        tap_active[i][b] = 0;
+    endfunction
+
+    function void status_change(int s, real t_lo, real t_hi, bit value);
+      tile_change_t change;
+      change.t_lo = t_lo;
+      change.t_hi = t_hi;
+      change.value = value;
+      status_changes[s].push_back(change);
+    endfunction
+
+    function int status_at(int s, real t);
+      int value = 2;
+      foreach (status_changes[s][n]) begin
+        if (t >= status_changes[s][n].t_hi + TILE_STATUS_MARGIN_NS)
+          value = status_changes[s][n].value;
+        else if (t >= status_changes[s][n].t_lo)
+          value = 2;
+      end
+      return value;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Core domain
+
+    function void reset(real t);
+      powered = 1;
+      feed_count = 0;
+      newest = -1;
+      foreach (tap_active[i, b])
+        tap_active[i][b] = 0;
+      swap_toggle = 0;
+      ready = 0;
+      status_change(TILE_STATUS_READY, t - core_period, t + 2 * core_period, 0);
+      status_change(TILE_STATUS_SWAP, t - core_period, t + 2 * core_period, 0);
+    endfunction
+
+    function int window_tap(int local_index, int j, bit quadrature);
+      int y[4];
+      longint n = newest - j / 4;
+      for (int back = 0; back < 4; back++) begin
+        if (n - back < 0)
+          y[back] = 0;
+        else if (quadrature)
+          y[back] = feed_q[local_index][(n - back) % 64];
+        else
+          y[back] = feed_i[local_index][(n - back) % 64];
+      end
+      return tap_value(y[0], y[1], y[2], y[3], j % 4);
+    endfunction
+
+    function void partial(bit odd, output int sum_i[SLOTS], output int sum_q[SLOTS]);
+      for (int s = 0; s < SLOTS; s++) begin
+        sum_i[s] = 0;
+        sum_q[s] = 0;
+        if (newest < READY_SAMPLE)
+          continue;
+        for (int i = 0; i < TILE_ELEMENTS; i++) begin
+          int j = tap_active[i][s + 8 * odd];
+          sum_i[s] += window_tap(i, j, 0);
+          sum_q[s] += window_tap(i, j, 1);
+        end
+      end
+    endfunction
+
+    // ring_busy low as the tile's synchronizer shows it around time t
+    function bit busy_low_at(real t);
+      foreach (busy_edges[n]) begin
+        if (busy_edges[n] > t - TILE_SYNC_MARGIN * core_period && busy_edges[n] < t + TILE_SYNC_MARGIN * core_period
+            && error_text == "")
+          error_text = $sformatf("bench: swap marker at %0.3f ns too close to a ring_busy edge", t);
+      end
+      return !busy_pin;
+    endfunction
+
+    function void core_step(longint c, real t, bit rst_n, bit valid, bit odd, bit swap, bit [319:0] data,
+                            bit feed_valid, bit [63:0] feed_data);
+      tile_word_t word;
+      bit now_accepting = rst_registered;
+
+      if (c != core_next)
+        error_text = $sformatf("tile model stepped out of order: cycle %0d, expected %0d", c, core_next);
+      core_next = c + 1;
+      rst_registered = rst_n;
+      if (!now_accepting && (accepting || !powered))
+        reset(t);
+      accepting = now_accepting;
+
+      word.cycle = c;
+      word.data = data;
+      word.valid = valid;
+      word.odd = odd;
+      word.swap = swap;
+      word.accepted = accepting;
+      word.known = powered;
+      for (int s = 0; s < SLOTS; s++) begin
+        word.sum_i[s] = 0;
+        word.sum_q[s] = 0;
+      end
+      if (accepting)
+        partial(odd, word.sum_i, word.sum_q);
+      words.push_back(word);
+      if (!accepting)
+        return;
+
+      if (feed_valid) begin
+        for (int i = 0; i < TILE_ELEMENTS; i++) begin
+          feed_i[i][feed_count % 64] = int'($signed(feed_data[16 * i + 8 +: 8]));
+          feed_q[i][feed_count % 64] = int'($signed(feed_data[16 * i +: 8]));
+        end
+        feed_cycle[feed_count % 64] = c;
+        feed_count++;
+      end
+
+      // Window and matrix load at the end of an odd word
+      if (odd) begin
+        while (newest + 1 < feed_count && feed_cycle[(newest + 1) % 64] <= c - FEED_LEAD)
+          newest++;
+        if (!ready && newest >= READY_SAMPLE) begin
+          ready = 1;
+          status_change(TILE_STATUS_READY, t - 2 * core_period, t + 2 * core_period, 1);
+        end
+        if (swap) begin
+          load_times.push_back(t);
+          if (load_times.size() > 4)
+            void'(load_times.pop_front());
+          if (busy_low_at(t)) begin
+            bit [SEGMENT_BITS-1:0] shadow = shadow_vector();
+            if (!shadow_known() && error_text == "")
+              error_text = $sformatf("bench: swap marker in cycle %0d while the shadow bits are unknown", c);
+            for (int i = 0; i < TILE_ELEMENTS; i++)
+              for (int b = 0; b < BEAMS; b++)
+                tap_active[i][b] = int'(shadow[2 + matrix_offset(i, b, 0) +: TAP_BITS]);
+            swap_toggle = !swap_toggle;
+            swap_loads++;
+            status_change(TILE_STATUS_SWAP, t - 2 * core_period, t + 2 * core_period, swap_toggle);
+          end
+        end
+      end
+    endfunction
+
+    // Expected bsum_out in cycle core_next
+    function void expected_word(output bit valid_known, output bit valid, output bit flags_known,
+                                output bit odd, output bit swap, output bit data_known, output bit [319:0] data,
+                                output longint input_cycle);
+      tile_word_t word;
+      bit next_accepted;
+      valid_known = 0;
+      valid = 0;
+      flags_known = 0;
+      odd = 0;
+      swap = 0;
+      data_known = 0;
+      data = '0;
+      input_cycle = core_next - TILE_LATENCY;
+      while (words.size() > 0 && words[0].cycle < input_cycle)
+        void'(words.pop_front());
+      if (words.size() < 2 || words[0].cycle != input_cycle)
+        return;
+      word = words.pop_front();
+      if (!word.known)
+        return;
+      next_accepted = words[0].accepted;
+      valid_known = 1;
+      valid = word.valid && word.accepted && next_accepted;
+      if (word.accepted && next_accepted) begin
+        flags_known = 1;
+        odd = word.odd;
+        swap = word.swap;
+      end
+      if (word.accepted && !next_accepted)
+        return;
+      data_known = 1;
+      data = add_slots(word.data, word.sum_i, word.sum_q);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Ring domain
+
+    function void capture(real t);
+      for (int s = 0; s < 2; s++) begin
+        capture_state[s] = (t < capture_unknown_until) ? 2 : 0;
+        capture_time[s] = t;
+      end
+    endfunction
+
+    function void shift(bit value);
+      for (int s = 0; s < 2; s++) begin
+        if (capture_state[s] == 0) begin
+          seg_known[s] = 1;
+          seg_tag[s] = s + 1;
+          seg_tag_time[s] = capture_time[s];
+        end else if (capture_state[s] == 2) begin
+          seg_known[s] = 0;
+          seg_tag[s] = 0;
+        end
+        capture_state[s] = 1;
+      end
+      for (int q = SEGMENT_BITS - 1; q > 0; q--) begin
+        seg_value[q] = seg_value[q - 1];
+        seg_known[q] = seg_known[q - 1];
+        seg_tag[q] = seg_tag[q - 1];
+        seg_tag_time[q] = seg_tag_time[q - 1];
+      end
+      seg_value[0] = value;
+      seg_known[0] = 1;
+      seg_tag[0] = 0;
+    endfunction
+
+    // The bench reports every change of ring_busy at the time it drives it
+    function void busy_pin_change(real t, bit value);
+      if (value == busy_pin)
+        return;
+      busy_pin = value;
+      busy_edges.push_back(t);
+      if (busy_edges.size() > 4)
+        void'(busy_edges.pop_front());
+      foreach (load_times[n]) begin
+        if (load_times[n] > t - TILE_SYNC_MARGIN * core_period && error_text == "")
+          error_text = $sformatf("bench: ring_busy edge at %0.3f ns too close to a swap marker", t);
+      end
+    endfunction
+
+    function void ring_step(real t, bit ring_rst_n, bit ring_en, bit ring_busy, bit ring_in);
+      bit now_accepting = ring_rst_registered;
+      ring_rst_registered = ring_rst_n;
+      if (!now_accepting) begin
+        ring_powered = 1;
+        ring_accepting = 0;
+        capture_unknown_until = TILE_NEVER;
+        foreach (capture_state[s])
+          capture_state[s] = 2;
+        return;
+      end
+      if (!ring_accepting) begin
+        ring_accepting = 1;
+        capture_unknown_until = t + 4 * ring_period;
+      end
+      if (!ring_busy)
+        capture(t);
+      else if (ring_en)
+        shift(ring_in);
+    endfunction
+
+    // ring_out after the last ring_step: 0, 1, or 2 when unknown
+    function int expected_ring_out();
+      int q = SEGMENT_BITS - 1;
+      if (!ring_powered || !ring_accepting || !seg_known[q])
+        return 2;
+      if (seg_tag[q] == 0)
+        return seg_value[q];
+      return status_at(seg_tag[q] - 1, seg_tag_time[q]);
+    endfunction
+
+    function bit [SEGMENT_BITS-1:0] shadow_vector();
+      bit [SEGMENT_BITS-1:0] vector;
+      for (int q = 0; q < SEGMENT_BITS; q++)
+        vector[q] = seg_value[q];
+      return vector;
+    endfunction
+
+    function bit shadow_known();
+      for (int q = 2; q < SEGMENT_BITS; q++)
+        if (!seg_known[q] || seg_tag[q] != 0)
+          return 0;
+      return 1;
+    endfunction
+
+  endclass
+
+endpackage
