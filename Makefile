@@ -1,0 +1,77 @@
+# Cuanza-TTD build: synthesis and layout by level
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB = $(PLATFORM_DIR)/lib/NLDM
+
+# Libraries by threshold flavour (RVT, LVT, SLVT) and corner (SS, FF)
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(1), \
+  $(PLATFORM_LIB)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(PLATFORM_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Cells that synthesis leaves alone: the thin and fractional drives crowd the
+# routes, scan flops come by the swap after the floorplan and DFFHQx4 has no
+# scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# A stage's inputs, hashed: the file changes only when their content does
+hash_inputs = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
+  { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
+
+# Synthesis of a level: $(1) level
+define synth_rules
+$$($(1)_build)/synth/inputs.sha: $$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/tools.mk $$($(1)_libs) FORCE
+	@$$(call hash_inputs,$$(filter-out FORCE,$$^),$$($(1)_design) $$($(1)_vt) $$(DONT_USE))
+
+$$($(1)_build)/synth/$$($(1)_design).v: $$($(1)_build)/synth/inputs.sha
+	SYNTH_TOP=$$($(1)_design) SYNTH_RTL="$$($(1)_rtl)" SYNTH_SDC=$$($(1)_sdc) SYNTH_SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
+	SYNTH_LIBS="$$($(1)_libs)" SYNTH_LEFS="$$($(1)_lefs)" SYNTH_WIRE_RC=$$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$$(DONT_USE)" SYNTH_THREADS=$$(THREADS) \
+	SYNTH_OUT_DIR=$$(@D) SYNTH_NETLIST=$$@ \
+	$$(call run_synth,$$(@D)/synth.log)
+	@$$(call synth_notes,$$(@D)/synth.log)
+
+$(1)-synth: $$($(1)_build)/synth/$$($(1)_design).v
+.PHONY: $(1)-synth
+endef
+
+# Settings of a layout stage: $(1) level, $(2) input, $(3) output folder, $(4) SDC
+stage_env = FLOW_LEVEL=$(1) FLOW_DESIGN=$($(1)_design) FLOW_INPUT=$(2) FLOW_OUT_DIR=$(3) \
+  FLOW_SDC=$(4) FLOW_LIBS="$($(1)_libs)" \
+  FLOW_LEFS="$($(1)_lefs)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DONT_USE="$(DONT_USE)" SIGNOFF_MODE=func
+
+# A layout stage: $(1) level, $(2) stage, $(3) input netlist or database
+define stage_rules
+$$($(1)_build)/$(2)/inputs.sha: $(3) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl flow/common/setup.tcl) \
+    $$($(1)_sdc) tools/tools.mk $$($(1)_libs) $$($(1)_lefs) FORCE
+	@$$(call hash_inputs,$$(filter-out FORCE,$$^),$$($(1)_design) $$($(1)_vt) $$(DONT_USE))
+
+$$($(1)_build)/$(2)/$$($(1)_design).odb: $$($(1)_build)/$(2)/inputs.sha
+	$$(call stage_env,$(1),$(3),$$(@D),$$($(1)_sdc)) $$(call run_pnr,flow/$(1)/$(2).tcl,$$(@D)/$(2).log)
+
+$(1)-$(2): $$($(1)_build)/$(2)/$$($(1)_design).odb
+.PHONY: $(1)-$(2)
+endef
+
+include flow/tile/rules.mk
+include flow/top/rules.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci: $(CI_TARGETS)
+.PHONY: ci
