@@ -12,7 +12,8 @@
   "bench": {"top": "ttd_tile_tb",
             "files": ["model/reference_pkg.sv", "model/tile_reference_pkg.sv", "tb/ttd_tile_tb.sv"],
             "inc": [], "data": [], "seconds": 20, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload", "+test=swap_busy", "+test=resets",
+                         "+test=ring_readback", "+test=limits"]},
   "spec": "doc/interface.rst",
   "model": "model/tile_reference_pkg.sv",
   "macros": [],

@@ -619,7 +619,7 @@ All counts are at the tile's ports, in ``clk_core`` cycles.
   acts at edge ``E + 1``. ``ring_rst_n`` likewise on ``ring_clk``.
 - The segment shifts at each ``ring_clk`` edge at which ``ring_en`` is high:
   position 0 takes ``ring_in`` and position ``q`` takes position ``q - 1``.
-  ``ring_out`` is position 257 itself. Positions 0 and 1 take the
+  ``ring_out`` is the last position (321) itself. Positions 0 and 1 take the
   synchronized status in every cycle in which ``ring_busy`` is low and
   ``ring_en`` is low.
 - Feedthroughs are plain wires, with no register.

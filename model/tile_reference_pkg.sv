@@ -24,6 +24,7 @@ package tile_reference_pkg;
   localparam int TILE_STATUS_SWAP = 1;
   localparam int TILE_SYNC_MARGIN = 4;
   localparam int FEED_LEAD = 4;
+  localparam int FEED_HISTORY = 64;
   localparam real TILE_STATUS_MARGIN_NS = 70.0;
   localparam real TILE_NEVER = 1.0e30;
 
@@ -38,17 +39,25 @@ package tile_reference_pkg;
     bit rst_registered = 1;
     bit accepting = 1;
     bit powered = 0;
-    int feed_i[TILE_ELEMENTS][64];
-    int feed_q[TILE_ELEMENTS][64];
-    longint feed_cycle[64];
+    int feed_i[TILE_ELEMENTS][FEED_HISTORY];
+    int feed_q[TILE_ELEMENTS][FEED_HISTORY];
+    longint feed_cycle[FEED_HISTORY];
     longint feed_count = 0;
     longint newest = -1;
+    longint window_sample[WINDOW_DEPTH];
     int tap_active[TILE_ELEMENTS][BEAMS];
     bit swap_toggle = 0;
     bit ready = 0;
     longint swap_loads = 0;
     tile_word_t words[$];
     real load_times[$];
+
+    // Selected taps that saturated or were rounded from exactly one half
+    longint taps_used = 0;
+    longint taps_saturated_high = 0;
+    longint taps_saturated_low = 0;
+    longint taps_half_positive = 0;
+    longint taps_half_negative = 0;
 
     // ring_busy as the synchronizer in the core domain sees it
     bit busy_pin = 1;
@@ -76,6 +85,8 @@ package tile_reference_pkg;
         capture_state[s] = 2;
       foreach (tap_active[i, b])
         tap_active[i][b] = 0;
+      foreach (window_sample[d])
+        window_sample[d] = -1;
     endfunction
 
     function void status_change(int s, real t_lo, real t_hi, bit value);
@@ -88,7 +99,7 @@ package tile_reference_pkg;
 
     function int status_at(int s, real t);
       int value = 2;
-      foreach (status_changes[s][n]) begin
+      for (int n = 0; n < status_changes[s].size(); n++) begin
         if (t >= status_changes[s][n].t_hi + TILE_STATUS_MARGIN_NS)
           value = status_changes[s][n].value;
         else if (t >= status_changes[s][n].t_lo)
@@ -100,10 +111,13 @@ package tile_reference_pkg;
     // ------------------------------------------------------------------
     // Core domain
 
+    // Control state at the end of the first cycle with the registered reset low
     function void reset(real t);
       powered = 1;
       feed_count = 0;
       newest = -1;
+      foreach (window_sample[d])
+        window_sample[d] = -1;
       foreach (tap_active[i, b])
         tap_active[i][b] = 0;
       swap_toggle = 0;
@@ -112,17 +126,39 @@ package tile_reference_pkg;
       status_change(TILE_STATUS_SWAP, t - core_period, t + 2 * core_period, 0);
     endfunction
 
+    function void count_tap(int y0, int y1, int y2, int y3, int phase);
+      int sum = COEFFICIENTS[phase][0] * y0 + COEFFICIENTS[phase][1] * y1 + COEFFICIENTS[phase][2] * y2
+                + COEFFICIENTS[phase][3] * y3;
+      int rounded = (sum + 32) >>> 6;
+      taps_used++;
+      if (rounded > 511)
+        taps_saturated_high++;
+      if (rounded < -512)
+        taps_saturated_low++;
+      if ((sum & 63) == 32) begin
+        if (sum > 0)
+          taps_half_positive++;
+        else
+          taps_half_negative++;
+      end
+    endfunction
+
+    // Tap j of the window, zero past the last tap
     function int window_tap(int local_index, int j, bit quadrature);
       int y[4];
-      longint n = newest - j / 4;
+      longint n;
+      if (j >= TAPS)
+        return 0;
+      n = window_sample[j / 4];
       for (int back = 0; back < 4; back++) begin
         if (n - back < 0)
           y[back] = 0;
         else if (quadrature)
-          y[back] = feed_q[local_index][(n - back) % 64];
+          y[back] = feed_q[local_index][(n - back) % FEED_HISTORY];
         else
-          y[back] = feed_i[local_index][(n - back) % 64];
+          y[back] = feed_i[local_index][(n - back) % FEED_HISTORY];
       end
+      count_tap(y[0], y[1], y[2], y[3], j % 4);
       return tap_value(y[0], y[1], y[2], y[3], j % 4);
     endfunction
 
@@ -130,7 +166,7 @@ package tile_reference_pkg;
       for (int s = 0; s < SLOTS; s++) begin
         sum_i[s] = 0;
         sum_q[s] = 0;
-        if (newest < READY_SAMPLE)
+        if (window_sample[0] < READY_SAMPLE)
           continue;
         for (int i = 0; i < TILE_ELEMENTS; i++) begin
           int j = tap_active[i][s + 8 * odd];
@@ -150,6 +186,8 @@ package tile_reference_pkg;
       return !busy_pin;
     endfunction
 
+    // Cycle c ends at the clock edge at time t; the word of cycle c uses the
+    // window and matrix as they were before that edge.
     function void core_step(longint c, real t, bit rst_n, bit valid, bit odd, bit swap, bit [319:0] data,
                             bit feed_valid, bit [63:0] feed_data);
       tile_word_t word;
@@ -159,41 +197,48 @@ package tile_reference_pkg;
         error_text = $sformatf("tile model stepped out of order: cycle %0d, expected %0d", c, core_next);
       core_next = c + 1;
       rst_registered = rst_n;
-      if (!now_accepting && (accepting || !powered))
-        reset(t);
-      accepting = now_accepting;
 
       word.cycle = c;
       word.data = data;
       word.valid = valid;
       word.odd = odd;
       word.swap = swap;
-      word.accepted = accepting;
+      word.accepted = now_accepting;
       word.known = powered;
       for (int s = 0; s < SLOTS; s++) begin
         word.sum_i[s] = 0;
         word.sum_q[s] = 0;
       end
-      if (accepting)
+      if (powered)
         partial(odd, word.sum_i, word.sum_q);
       words.push_back(word);
-      if (!accepting)
+
+      // The registered reset acts at the end of its first low cycle
+      if (!now_accepting) begin
+        if (accepting || !powered)
+          reset(t);
+        accepting = 0;
         return;
+      end
+      accepting = 1;
 
       if (feed_valid) begin
         for (int i = 0; i < TILE_ELEMENTS; i++) begin
-          feed_i[i][feed_count % 64] = int'($signed(feed_data[16 * i + 8 +: 8]));
-          feed_q[i][feed_count % 64] = int'($signed(feed_data[16 * i +: 8]));
+          feed_i[i][feed_count % FEED_HISTORY] = int'($signed(feed_data[16 * i + 8 +: 8]));
+          feed_q[i][feed_count % FEED_HISTORY] = int'($signed(feed_data[16 * i +: 8]));
         end
-        feed_cycle[feed_count % 64] = c;
+        feed_cycle[feed_count % FEED_HISTORY] = c;
         feed_count++;
       end
 
-      // Window and matrix load at the end of an odd word
+      // Window and matrix load at the end of an odd word, with or without a new sample
       if (odd) begin
-        while (newest + 1 < feed_count && feed_cycle[(newest + 1) % 64] <= c - FEED_LEAD)
+        while (newest + 1 < feed_count && feed_cycle[(newest + 1) % FEED_HISTORY] <= c - FEED_LEAD)
           newest++;
-        if (!ready && newest >= READY_SAMPLE) begin
+        for (int d = WINDOW_DEPTH - 1; d > 0; d--)
+          window_sample[d] = window_sample[d - 1];
+        window_sample[0] = newest;
+        if (!ready && window_sample[0] >= READY_SAMPLE) begin
           ready = 1;
           status_change(TILE_STATUS_READY, t - 2 * core_period, t + 2 * core_period, 1);
         end
@@ -216,7 +261,8 @@ package tile_reference_pkg;
       end
     endfunction
 
-    // Expected bsum_out in cycle core_next
+    // Expected bsum_out in cycle core_next. The data always carries its
+    // partial sum; a reset only drops the word's valid and flags.
     function void expected_word(output bit valid_known, output bit valid, output bit flags_known,
                                 output bit odd, output bit swap, output bit data_known, output bit [319:0] data,
                                 output longint input_cycle);
@@ -245,8 +291,6 @@ package tile_reference_pkg;
         odd = word.odd;
         swap = word.swap;
       end
-      if (word.accepted && !next_accepted)
-        return;
       data_known = 1;
       data = add_slots(word.data, word.sum_i, word.sum_q);
     endfunction
@@ -298,6 +342,9 @@ package tile_reference_pkg;
       end
     endfunction
 
+    // The segment shifts whenever ring_en is high. The status positions take
+    // the status only while both ring_en and ring_busy are low; their value
+    // in and just after a ring reset is not specified.
     function void ring_step(real t, bit ring_rst_n, bit ring_en, bit ring_busy, bit ring_in);
       bit now_accepting = ring_rst_registered;
       ring_rst_registered = ring_rst_n;
@@ -307,26 +354,38 @@ package tile_reference_pkg;
         capture_unknown_until = TILE_NEVER;
         foreach (capture_state[s])
           capture_state[s] = 2;
+        if (ring_en)
+          shift(ring_in);
+        for (int s = 0; s < 2; s++) begin
+          seg_known[s] = 0;
+          seg_tag[s] = 0;
+        end
         return;
       end
       if (!ring_accepting) begin
         ring_accepting = 1;
         capture_unknown_until = t + 4 * ring_period;
       end
-      if (!ring_busy)
-        capture(t);
-      else if (ring_en)
+      if (ring_en)
         shift(ring_in);
+      else if (!ring_busy)
+        capture(t);
     endfunction
 
     // ring_out after the last ring_step: 0, 1, or 2 when unknown
     function int expected_ring_out();
       int q = SEGMENT_BITS - 1;
-      if (!ring_powered || !ring_accepting || !seg_known[q])
+      if (!ring_powered || !seg_known[q])
         return 2;
       if (seg_tag[q] == 0)
         return seg_value[q];
       return status_at(seg_tag[q] - 1, seg_tag_time[q]);
+    endfunction
+
+    // Status that ring_out shows after the last ring_step: 0 for a shadow bit,
+    // 1 + TILE_STATUS_READY or 1 + TILE_STATUS_SWAP for a captured status
+    function int ring_out_tag();
+      return seg_tag[SEGMENT_BITS - 1];
     endfunction
 
     function bit [SEGMENT_BITS-1:0] shadow_vector();
