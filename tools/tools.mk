@@ -19,12 +19,22 @@ synth_notes = grep -h -E 'FLOW-040|PROOF-001' $(1) || true
 # Place and route: $(1) script, $(2) log file
 run_pnr = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
 
+# Simulation of a bench: $(1) file list, $(2) bench top, $(3) plusargs,
+# $(4) log file, $(5) cell models, whose modules are never tops.
+# The exit status is that of the run, which fails on $error and failed assertions.
+run_sim = $(SIM) sim -f $(1) $(addprefix -v ,$(5)) --top $(2) $(3) > $(4) 2>&1
+
 # Equivalence of a gate netlist with the RTL.
 # $(1) work folder (a real path, no link on the way), $(2) top, $(3) RTL files,
 # $(4) netlist, $(5) Liberty files, $(6) clocks, $(7) inputs held, as name=value,
-# $(8) the folder of synthesis stages, which guides the search.
+# $(8) the folder of synthesis stages, which guides the search, $(9) the exit
+# status wanted, 0 unless given (1 for a netlist with a known fault).
 # The reference and the netlist go into a folder below the work folder, since
 # the checker takes only files below its current folder.
+# Registers are compared in mode replace: the paired mode gives no answer
+# (unmatched-registers) on the tile, already on the synthesized netlist. With
+# two clocks the control rule has to be off, so glitches on clocks and resets
+# are not looked for.
 quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 held_map = {$(subst @,$(space),$(subst $(space),$(comma)$(space),$(subst =,:@,$(1))))}
 define run_equiv
@@ -40,20 +50,32 @@ printf '%s\n' \
   "verilog_design1_top: '$(2)'" \
   "verilog_design2_top: '$(2)'" \
   "liberty_files: $(call quoted_list,$(5))" \
-  "registers: paired" \
+  "mode: replace" \
+  "control_rule: off" \
   "golden_x: free" \
   "coarse_cells: true" \
   "clock: $(call quoted_list,$(6))" \
   "constants: $(call held_map,$(7))" \
   "hints: ['design/stages']" \
   "threads: $(THREADS)" \
+  "budget_wall_s: 900" \
   "report_json: report.json" \
   "log_file: equiv.log" > $(1)/job.yaml
 cd $(1) && start=$$(date +%s); $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
   echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
-  grep -h 'Verdict' run.log; exit $$status
+  grep -h 'Verdict' run.log; test $$status = $(if $(9),$(9),0)
 endef
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# ---------------------------------------------------------------------------
+# Simulation of the top-level testbench
+# ---------------------------------------------------------------------------
+
+# One run: $(1) file list, $(2) cell models, $(3) bench top, $(4) plusargs,
+# $(5) log file. The simulator starts every register at X and exits 1 on
+# $error or a failed assertion.
+SIM_TOP_FLAGS = --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS)
+run_sim_top = $(SIM) sim $(SIM_TOP_FLAGS) -f $(1) $(addprefix -v ,$(2)) --top $(3) $(4) > $(5) 2>&1
