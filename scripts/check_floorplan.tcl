@@ -39,7 +39,8 @@ if {abs($height / $height_step - round($height / $height_step)) > 1e-6} {
   miss "height is no multiple of $height_step um"
 }
 
-# Utilization of cells and taps over the core; repair is still to come
+# Utilization of cells and taps over the core, at most the target once
+# repair is in
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
@@ -55,10 +56,49 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 set least [expr {$core_utilization / (1 + $repair_growth) - 0.04}]
-puts [format "floorplan: utilization %.1f%%, between %.1f%% and %.1f%% before repair" \
+puts [format "floorplan: utilization %.1f%%, between %.1f%% and %.1f%%" \
   [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $core_utilization}]]
 if {$utilization < $least || $utilization > $core_utilization} {
   miss [format "utilization %.1f%%" [expr {100 * $utilization}]]
+}
+
+# Keep-outs: cells inside the core, pins clear of the corners
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "[$inst getName] lies outside the core"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$bterm getSigType] ni {POWER GROUND} &&
+          min($x, $width - $x) < $edge_margin - 1e-6 && min($y, $height - $y) < $edge_margin - 1e-6} {
+        miss "[$bterm getName] is within $edge_margin um of a corner"
+      }
+    }
+  }
+}
+
+# Scan flops: every flop of the tile carries scan
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF} $master]} {
+    incr scan_flops
+    incr flops
+  } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
+    incr flops
+  }
+}
+set share [expr {$flops ? double($scan_flops) / $flops : 0.0}]
+puts [format "floorplan: %d of %d flops carry scan, %.2f%%" $scan_flops $flops [expr {100 * $share}]]
+if {$flops == 0 || $share < $scan_share} {
+  miss [format "scan flop share %.2f%%, %d flops without scan" [expr {100 * $share}] [expr {$flops - $scan_flops}]]
 }
 
 # Layers: M1 to M6 only

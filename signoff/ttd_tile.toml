@@ -17,6 +17,76 @@ name = "shift"
 sdc = ["constraints/ttd_tile.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Port budgets: the tile's share of each path through the top, as the
+# constraints derive them; every input is driven by a BUFx2 and every output
+# sees 4 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Cascade, feed and core reset on clk_core
+[[timing.port]]
+name = ["bsum_in_*", "ft_feed_in_*"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["feed_*", "rst_n"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["bsum_out_*"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["ft_feed_out_*"]
+output_ns = [0.0, 0.550]
+
+# Ring on ring_clk, as shares of its period
+[[timing.port]]
+name = ["ring_en", "ring_in", "ring_rst_n"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["ring_out"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = ["ft_ring_en_in", "ft_ring_in_in", "ft_ring_out_in"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["ft_ring_en_out", "ft_ring_in_out", "ft_ring_out_out"]
+output_pct = [0, 50]
+
+# Late busy flag, bounded by the crossing into clk_core
+[[timing.port]]
+name = ["ring_busy"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ft_ring_busy_in"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["ft_ring_busy_out"]
+modes = ["func"]
+output_ns = [0.0, 19.55]
+
+[[timing.port]]
+name = ["ft_ring_busy_out"]
+modes = ["shift"]
+output_ns = [0.0, 9.55]
+
+# Scan
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.500]
+
 # The tile's ring busy flag is synchronized into clk_core before it gates the load
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,5 @@
-# A database with one known fault, which the placement stage has to refuse
+# A layout with one known fault, which the placement stage or the floorplan
+# check has to refuse
 
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
@@ -23,9 +24,39 @@ switch $::env(FLOW_FAULT) {
       }
     }
   }
+  plain_flop {
+    # One scan flop back to its plain twin, in place and on the same nets
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDFH(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master -> tail]} {
+        break
+      }
+    }
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQN$tail] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$plain findITerm $pin] connect $net
+      }
+    }
+    $plain setOrient $orient
+    $plain setLocation {*}$location
+    $plain setPlacementStatus PLACED
+  }
   default {
     error "faults: unknown fault $::env(FLOW_FAULT)"
   }
 }
 
-write_db $::env(FLOW_OUTPUT)
+if {[file extension $::env(FLOW_OUTPUT)] eq ".def"} {
+  write_def $::env(FLOW_OUTPUT)
+} else {
+  write_db $::env(FLOW_OUTPUT)
+}

@@ -17,6 +17,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Setup repair on ideal clocks; hold waits for the clock tree
+repair_timing -setup
+
 detailed_placement
 check_placement -verbose
 connect_supplies

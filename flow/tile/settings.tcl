@@ -29,9 +29,12 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
+# Scan
+set scan_share 1.0
+
 # Placement
-# Cells take about 47% of the core before the tree and timing repair; a
-# density of 0.62 spreads them evenly with room left for that repair.
+# Cells take about 47% of the core at global placement; a target density of
+# 0.62 keeps local crowding low and leaves room for the tree and timing repair.
 set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
