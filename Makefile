@@ -68,10 +68,23 @@ endef
 
 include flow/tile/rules.mk
 include flow/top/rules.mk
+include flow/sim_tile.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
+
+# RTL, bench and mutants of each level through sign-off's function group.
+# SIGNOFF_FUNCTION grows to lock,design,bench,mutants once both benches pass.
+SIGNOFF_FUNCTION ?= lock,design,bench
+function-%: FORCE
+	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/function/$* \
+	  > build/function-$*.log 2>&1; status=$$?; tail -n 40 build/function-$*.log; exit $$status
+
+function: function-ttd_tile function-cuanza_ttd
+.PHONY: function
+
+CI_TARGETS := function $(CI_TARGETS)
 
 ci: $(CI_TARGETS)
 .PHONY: ci

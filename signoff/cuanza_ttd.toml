@@ -1,5 +1,6 @@
 # Top sign-off configuration
-include = "signoff/cuanza_ttd.limits.toml"
+# The power sources follow the layout's M9 straps and are generated with it
+include = ["signoff/cuanza_ttd.limits.toml", "signoff/cuanza_ttd.power.toml"]
 design = "designs/cuanza_ttd.json"
 patience = 3
 
@@ -28,7 +29,7 @@ model = ["sim/fakeram_256x64.sv"]
 name = "ttd_tile"
 lef = "build/flow_tile/views/ttd_tile.lef"
 gds = "build/ttd_tile/final/ttd_tile.gds"
-lib = { slow = "build/flow_tile/views/ttd_tile_SS.lib", fast = "build/flow_tile/views/ttd_tile_FF.lib" }
+lib = { slow = "build/flow_tile/views/ttd_tile_SS.lib", typical = "build/flow_tile/views/ttd_tile_TT.lib", fast = "build/flow_tile/views/ttd_tile_FF.lib" }
 
 # Both resets are asserted asynchronously and released through synchronizers
 [[crossing]]

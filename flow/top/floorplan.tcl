@@ -93,6 +93,17 @@ proc aligned {start rules direction} {
   error "floorplan: no grid position near [um $start] for $rules"
 }
 
+# Site
+set site_master ""
+foreach lib [$db getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_master $found
+  }
+}
+set site_width [$site_master getWidth]
+set row_height [$site_master getHeight]
+
 # Tile grid
 set tile [$db findMaster $tile_master]
 set tile_width [$tile getWidth]
@@ -119,6 +130,9 @@ dict for {layer rule} [pin_rules $tile] {
     lappend row_pitches $pitch 0
   }
 }
+# The column step is also a whole number of sites and of M3 tracks, so that
+# every column sees the same rows and vertical tracks.
+lappend column_pitches $site_width 0 [lindex [cross_track [$tech findLayer M3]] 1] 0
 set column_step [aligned [expr {$tile_width + [dbu $channel_limit]}] $column_pitches down]
 set row_step [aligned [expr {$tile_height + [dbu $channel_limit]}] $row_pitches down]
 set column_x [aligned [dbu $west_margin] $column_rules up]
@@ -126,15 +140,6 @@ set lower_y [aligned [dbu $strip_height] $row_rules up]
 set upper_y [expr {$lower_y + $row_step}]
 
 # Die and core
-set site_master ""
-foreach lib [$db getLibs] {
-  set found [$lib findSite $site]
-  if {$found ne "NULL"} {
-    set site_master $found
-  }
-}
-set site_width [$site_master getWidth]
-set row_height [$site_master getHeight]
 set margin [dbu $core_margin]
 set die_width [expr {$column_x + 3 * $column_step + $tile_width + [dbu $east_margin] - 2 * $margin}]
 set die_width [expr {2 * $margin + int(ceil(double($die_width) / $site_width)) * $site_width}]
@@ -407,6 +412,96 @@ foreach row [$block getRows] {
 puts "floorplan: $dropped row pieces dropped in the wire-only zones"
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# Pin registers
+# Each element, bsum_in and bsum_out pin has its register next to it. Their
+# other ends would pull them far into the strip, so fences along the south
+# edge hold the element registers and the beam registers, each over the span
+# of its pins and as many rows deep as half full takes. A gate between a pin
+# and its register goes into the fence too.
+set registers [dict create]
+foreach inst [all_registers -cells] {
+  dict set registers [sta::sta_to_db_inst $inst] 1
+}
+proc is_register {inst} {
+  dict exists $::registers $inst
+}
+
+proc pin_cells {names} {
+  set cells [dict create]
+  set low ""
+  set high ""
+  foreach name $names {
+    set bterm [$::block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set low [expr {$low eq "" ? $x : min($low, $x)}]
+    set high [expr {$high eq "" ? $x : max($high, $x)}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT"} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set cells $inst 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal] && [is_register [$sink getInst]]} {
+              dict set cells $inst 1
+              dict set cells [$sink getInst] 1
+            }
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        if {[is_register $inst]} {
+          dict set cells $inst 1
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+          }
+          foreach source [[$input getNet] getITerms] {
+            if {[$source isOutputSignal] && [is_register [$source getInst]]} {
+              dict set cells $inst 1
+              dict set cells [$source getInst] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  list [dict keys $cells] $low $high
+}
+
+set core [$block getCoreArea]
+set fence_fill 0.5
+foreach {fence names} [list element_registers $element_pins beam_registers $beam_pins] {
+  lassign [pin_cells $names] cells low high
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  set x_low [expr {max([$core xMin], $low - [dbu $row_halo_x])}]
+  set x_high [expr {min([$core xMax], $high + [dbu $row_halo_x])}]
+  set rows [expr {max(2, int(ceil($area / $fence_fill / ($x_high - $x_low) / $row_height)))}]
+  set y_low [$core yMin]
+  set y_high [expr {$y_low + $rows * $row_height}]
+  set region [odb::dbRegion_create $block $fence]
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $fence]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "floorplan: fence $fence holds [llength $cells] cells in [um [expr {$x_high - $x_low}]] x [um [expr {$y_high - $y_low}]] um"
+}
 
 # Placement blockages
 # Global placement keeps out of the middle channel, which the tile pins cross

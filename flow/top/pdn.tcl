@@ -108,48 +108,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-# Power sources
-# One VDD and one VSS bump sit in every 50 um cell, VDD at its south-west
-# quarter point and VSS at its north-east one. Each feeds the M9 straps of its
-# net under its 16 um pad, at three points along each strap.
-set straps [dict create VDD {} VSS {}]
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
-        dict lappend straps $net [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-      }
-    }
-  }
-}
-set sources [open $out_dir/power_sources.toml w]
-puts $sources "\[power\]"
-foreach net {VDD VSS} quarter {0.25 0.75} {
-  set points {}
-  for {set cell_x 0} {($cell_x + $quarter) * $bump_pitch * $dbu < [$die xMax]} {incr cell_x} {
-    for {set cell_y 0} {($cell_y + $quarter) * $bump_pitch * $dbu < [$die yMax]} {incr cell_y} {
-      set bump_x [expr {round(($cell_x + $quarter) * $bump_pitch * $dbu)}]
-      set bump_y [expr {round(($cell_y + $quarter) * $bump_pitch * $dbu)}]
-      set reach [expr {round($bump_pad * $dbu / 2)}]
-      foreach strap [dict get $straps $net] {
-        lassign $strap x_min x_max y_min y_max
-        set x [expr {($x_min + $x_max) / 2}]
-        if {abs($x - $bump_x) > $reach} {
-          continue
-        }
-        foreach offset [list -$reach 0 $reach] {
-          set y [expr {min(max($bump_y + $offset, $y_min), $y_max)}]
-          lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        }
-      }
-    }
-  }
-  if {![llength $points]} {
-    error "pdn: no M9 strap of $net under a bump"
-  }
-  puts $sources "sources.$net = \[\n  [join [lsort -unique $points] ",\n  "]\n\]"
-  puts "pdn: [llength [lsort -unique $points]] source points on $net"
-}
-close $sources
-
 save_stage

@@ -10,12 +10,14 @@ top_parameters ?=
 top_vt ?= RVT
 top_place = $(top_build)/place/$(top_design)
 
-# The tile as the top sees it: its abstract, and its timing views once they
-# exist. Without views the top's synthesis takes a black box made from the
-# abstract, and paths into and out of the tiles go untimed.
-TOP_TILE_LEF ?= build/flow_tile/abstract/ttd_tile.lef
-TOP_TILE_LIBS ?=
-TOP_TILE_FAST_LIBS ?=
+# The tile as the top sees it: the abstract and timing views written from the
+# placed tile (make tile-views). TOP_TILE_LIBS= on the command line gives a
+# black box made from the LEF instead, with paths into and out of the tiles
+# untimed.
+top_tile_views = build/flow_tile/views
+TOP_TILE_LEF ?= $(top_tile_views)/ttd_tile.lef
+TOP_TILE_LIBS ?= $(top_tile_views)/ttd_tile_SS.lib
+TOP_TILE_FAST_LIBS ?= $(top_tile_views)/ttd_tile_FF.lib
 top_box = $(if $(TOP_TILE_LIBS),,$(top_build)/synth/ttd_tile_box.sv)
 
 top_rtl = $(top_rtl_files) $(top_box)
@@ -39,6 +41,14 @@ top-check: $(top_place).odb scripts/check_channels.tcl
 	$(call run_pnr,scripts/check_channels.tcl,$(top_build)/place/check_channels.log)
 	@grep -h 'channels:' $(top_build)/place/check_channels.log
 .PHONY: top-check
+
+# Placed top at the fast corner, with the tiles' fast views
+top-fast: $(top_build)/place/timing_fast.rpt
+.PHONY: top-fast
+$(top_build)/place/timing_fast.rpt: $(top_place).odb flow/top/fast.tcl $(top_sdc) $(top_fast_libs)
+	FLOW_DEF=$(top_place).def FLOW_LEFS="$(top_lefs)" FLOW_LIBS="$(top_fast_libs)" FLOW_SDC=$(top_sdc) \
+	FLOW_PLATFORM=$(PLATFORM_DIR) SIGNOFF_MODE=func FLOW_OUTPUT=$@ \
+	$(call run_pnr,flow/top/fast.tcl,$(top_build)/place/fast.log)
 
 # Picture of the placed top
 top-image: $(top_build)/place/top_place.png
@@ -73,16 +83,34 @@ top-faults: $(top_place).odb flow/top/faults.tcl scripts/check_channels.tcl
 	done
 .PHONY: top-faults
 
-# Constraints and taps of the placed top before routing
-top-early: $(top_place).odb
+# Power sources of the IR analysis, from the grid's M9 straps. The committed
+# file must match the layout: top-power fails on a stale one, and
+# top-power-update writes it anew.
+top_power = signoff/$(top_design).power.toml
+top_power_build = build/flow_top/power/$(top_design).power.toml
+$(top_power_build): $(top_place).odb scripts/power_sources.tcl
+	mkdir -p $(@D)
+	FLOW_DEF=$(top_place).def FLOW_LEFS="$(top_lefs)" FLOW_OUTPUT=$@ \
+	$(call run_pnr,scripts/power_sources.tcl,$(@D)/power_sources.log)
+top-power: $(top_power_build)
+	@diff -u $(top_power) $< > $(dir $<)power.diff 2>&1 || \
+	  { head -n 20 $(dir $<)power.diff; echo "$(top_power) does not match the layout: make top-power-update"; exit 1; }
+	@echo "$(top_power) matches the layout"
+top-power-update: $(top_power_build)
+	cp $< $(top_power)
+.PHONY: top-power top-power-update
+
+# Constraints and taps of the placed top before routing. Sign-off times the
+# tiles at all three corners of the kit, typical included.
+top-early: $(top_place).odb $(addprefix $(top_tile_views)/ttd_tile_,SS.lib TT.lib FF.lib)
 	@test -f signoff/$(top_design).toml || { echo "signoff/$(top_design).toml is missing"; exit 1; }
 	signoff run signoff/$(top_design).toml -j $(THREADS) --early $(top_place).def --out build/flow_top/early
 .PHONY: top-early
 
-top: top-place top-check top-image
+top: top-place top-check top-fast top-image
 .PHONY: top
 
-top-ci: top top-faults
+top-ci: top top-faults top-power top-early
 .PHONY: top-ci
 
 CI_TARGETS += top-ci

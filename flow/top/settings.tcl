@@ -38,8 +38,7 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.24
 set mesh_width 1.6
 set mesh_pitch 10.0
-set bump_pitch 50.0
-set bump_pad 16.0
 
 # Placement
 set place_density 0.55
+set setup_margin 10
