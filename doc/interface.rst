@@ -616,7 +616,11 @@ All counts are at the tile's ports, in ``clk_core`` cycles.
   partial sums are zero while the newest sample of its window has a number
   below ``W + 2``. The status bit ``ready`` is high from then on.
 - ``rst_n`` is registered once inside the tile: sampled low at edge ``E``, it
-  acts at edge ``E + 1``. ``ring_rst_n`` likewise on ``ring_clk``.
+  acts at edge ``E + 1``. ``ring_rst_n`` likewise on ``ring_clk``. A word
+  whose pass through the tile meets a core reset leaves with ``valid`` = 0,
+  ``swap`` = 0 and ``odd`` = 1. The top's input transit stage does the same,
+  and the top marks every word before the lock odd, so the first feed samples
+  after a reset meet odd words at every tile, however short the reset.
 - The segment shifts at each ``ring_clk`` edge at which ``ring_en`` is high:
   position 0 takes ``ring_in`` and position ``q`` takes position ``q - 1``.
   ``ring_out`` is the last position (321) itself. Positions 0 and 1 take the

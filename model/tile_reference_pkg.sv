@@ -262,7 +262,7 @@ package tile_reference_pkg;
     endfunction
 
     // Expected bsum_out in cycle core_next. The data always carries its
-    // partial sum; a reset only drops the word's valid and flags.
+    // partial sum; a reset drops the word's valid and swap and sets odd.
     function void expected_word(output bit valid_known, output bit valid, output bit flags_known,
                                 output bit odd, output bit swap, output bit data_known, output bit [319:0] data,
                                 output longint input_cycle);
@@ -286,10 +286,13 @@ package tile_reference_pkg;
       next_accepted = words[0].accepted;
       valid_known = 1;
       valid = word.valid && word.accepted && next_accepted;
+      flags_known = 1;
       if (word.accepted && next_accepted) begin
-        flags_known = 1;
         odd = word.odd;
         swap = word.swap;
+      end else begin
+        odd = 1;
+        swap = 0;
       end
       data_known = 1;
       data = add_slots(word.data, word.sum_i, word.sum_q);

@@ -250,8 +250,11 @@ module cuanza_ttd
   );
 
   // Beam-sum transit stages
+  // Words before the lock are odd all along the cascade, reset included, so
+  // that the first feed samples meet odd words at every tile
   top_transit #(
-    .CONTROL_WIDTH (3)
+    .CONTROL_WIDTH (3),
+    .CONTROL_RESET (3'b010)
   ) transit_in (
     .clk         (clk_core),
     .rst_n       (core_rst_n),

@@ -275,11 +275,11 @@ module feeder
 
   // Checks
   // One macro access per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_request && read_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_request && read_request));
 
   // A read comes after its block was written since the lock and before the
   // block 64 later overwrites it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_request |-> read_delay >= D_MIN && read_delay <= D_MAX
                      && (count_wrapped || sample_count[COUNT_WIDTH-1:2] >= read_delay[DELAY_WIDTH-1:2]));
 

@@ -3,7 +3,8 @@
 module top_transit
   import cuanza_pkg::*;
 #(
-  parameter int CONTROL_WIDTH = 1
+  parameter int                     CONTROL_WIDTH = 1,
+  parameter logic [CONTROL_WIDTH-1:0] CONTROL_RESET = '0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -15,7 +16,7 @@ module top_transit
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_out <= '0;
+      control_out <= CONTROL_RESET;
     end else begin
       control_out <= control_in;
     end

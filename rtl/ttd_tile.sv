@@ -152,13 +152,13 @@ module ttd_tile
   assign scan_out = '0;
 
   // Both words of a sample see one window and one matrix
-  assert property (@(posedge clk_core) disable iff (!reset_n)
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     ($past(reset_n) && !$past(bsum_in_odd) && bsum_in_odd) |-> ($stable(window) && $stable(active)));
 
   // Feeds come with odd words
-  assert property (@(posedge clk_core) disable iff (!reset_n) feed_valid |-> bsum_in_odd);
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) feed_valid |-> bsum_in_odd);
 
   // The segment shifts only under the late busy flag, which keeps matrix loads off a moving shadow
-  assert property (@(posedge ring_clk) disable iff (!ring_reset_n) ring_en |-> ring_busy);
+  assert property (@(posedge ring_clk) disable iff (ring_reset_n !== 1'b1) ring_en |-> ring_busy);
 
 endmodule
