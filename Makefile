@@ -69,6 +69,7 @@ endef
 include flow/tile/rules.mk
 include flow/top/rules.mk
 include flow/sim_tile.mk
+include flow/sim.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

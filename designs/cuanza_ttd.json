@@ -15,9 +15,9 @@
             "files": ["model/reference_pkg.sv", "model/tile_reference_pkg.sv", "model/chip_reference_pkg.sv",
                       "tb/cuanza_ttd_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=switch_ring",
-                         "+test=delay_limits", "+test=delay_jumps", "+test=reset_history", "+test=stream_gaps",
-                         "+test=saturation", "+test=ring_map", "+test=swap_resets"]},
+            "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=switch_sweep",
+                         "+test=switch_reset", "+test=stale_history", "+test=ring_readback", "+test=delay_jumps",
+                         "+test=delay_limits", "+test=stream_phase", "+test=saturation"]},
   "spec": "doc/spec.rst",
   "model": "model/chip_reference_pkg.sv",
   "macros": ["fakeram_256x64", "ttd_tile"],

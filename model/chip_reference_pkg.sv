@@ -45,25 +45,39 @@ package chip_reference_pkg;
     real t;
   } capture_t;
 
+  typedef struct {
+    longint cycle;
+    bit accepted;
+  } decision_t;
+
   // Status numbering: the four top bits, then ready and swap_toggle of each tile in ring order
   localparam int STATUS_COUNT = 4 + 2 * TILES;
   localparam int STATUS_ACCEPTED = 1;
   localparam int STATUS_REFUSED = 2;
   localparam int STATUS_PHASE_ERROR = 3;
 
-  // Margins of the clock-domain crossings, in core cycles unless named in ns
+  // Margins of the clock-domain crossings, in core cycles unless named in ns.
+  // A request within SYNC_MARGIN of a change of the ready flag may go either
+  // way; a status change is captured for sure STATUS_MARGIN_NS after it, which
+  // covers two synchronizer stages and the capture at the nominal ring period.
   localparam int SYNC_MARGIN = 4;
   localparam int DECISION_LAG = 6;
-  localparam int Y_LAG = 8;
   localparam real STATUS_MARGIN_NS = 70.0;
   localparam real NEVER = 1.0e30;
+
+  // Feeder outputs are formed this many samples behind the pins, late enough
+  // that every switch is decided and early enough for tile 7, whose window
+  // takes sample m + 2 for beam sample m
+  localparam int Y_LAG = 7;
+
+  // A tile's ready status rises once its window holds W + 2 samples since the lock
+  localparam int READY_RISE_CYCLES = 2 * READY_SAMPLE + 2 * TILES + 16;
 
   class chip_reference;
 
     real core_period = 1.0;
     real ring_period = 20.0;
     string error_text = "";
-    int branch_id = 0;
 
     // Core reset and phase
     longint core_next = 0;
@@ -75,7 +89,7 @@ package chip_reference_pkg;
     longint lock_cycle = 0;
     bit switch_previous = 0;
 
-    // Element samples, feeder outputs and taps
+    // Element samples, feeder outputs and taps, by sample number
     byte x_i[ELEMENTS][512];
     byte x_q[ELEMENTS][512];
     int y_i[ELEMENTS][64];
@@ -90,12 +104,13 @@ package chip_reference_pkg;
     int tap_active[TILES][TILE_ELEMENTS][BEAMS];
     matrix_change_t matrix_changes[$];
 
-    // Beam switch requests
+    // Beam switch requests and the decisions taken
     request_t requests[$];
     longint last_accept = -1000000;
-    int seen_new[int];
+    bit seen_new[int];
     int pending_event = -1;
     bit pending_event_value = 0;
+    decision_t decisions[$];
 
     // Statuses
     bit toggle_value[STATUS_COUNT];
@@ -114,38 +129,40 @@ package chip_reference_pkg;
     real capture_time[STATUS_COUNT];
     bit capture_loaded;
 
-    // Ring control
+    // Ring control, flags as they stand after the last ring edge
     bit ring_rst_history[RESET_DELAY + 1];
+    bit acting_history[3];
     bit ring_accepting = 1;
     bit ring_powered = 0;
+    bit armed = 0;
     bit en_history[6];
     bit in_history[6];
-    bit seen_low = 0;
     int shift_count = 0;
     bit shift_reached = 0;
     bit loaded = 0;
-    bit early = 0;
-    bit early_forced = 0;
-    change_t early_changes[$];
-    change_t loaded_changes[$];
+    bit late = 1;
+    bit early = 1;
+    bit ready = 0;
+    change_t ready_changes[$];
     int next_event = 1;
-    int reset_rise_index = -1;
-    int release_fall_index = -1;
     real capture_unknown_until = NEVER;
     bit out_value = 0;
     bit out_known = 0;
     int out_tag = 0;
-    int out_mask = 0;
 
     function new();
       foreach (rst_history[i])
         rst_history[i] = 1;
       foreach (ring_rst_history[i])
         ring_rst_history[i] = 1;
+      foreach (acting_history[i])
+        acting_history[i] = 0;
       foreach (ring_known[q])
         ring_known[q] = 0;
       foreach (capture_state[s])
         capture_state[s] = 2;
+      foreach (toggle_value[s])
+        toggle_value[s] = 0;
       clear_datapath();
     endfunction
 
@@ -265,7 +282,7 @@ package chip_reference_pkg;
         locked = 1;
         lock_cycle = c;
         for (int k = 0; k < TILES; k++)
-          status_change(ready_status(k), t, t + 45 * core_period, 1);
+          status_change(ready_status(k), t, t + READY_RISE_CYCLES * core_period, 1);
       end
 
       word.cycle = c;
@@ -300,8 +317,7 @@ package chip_reference_pkg;
       if (request && core_accepting)
         add_request(c, t, word.locked);
 
-      // Feeder outputs, computed late enough that every switch is decided
-      if (word.locked && !word.odd && c - lock_cycle >= 2 * Y_LAG)
+      if (word.locked && !word.odd && word.sample >= Y_LAG)
         compute_y(word.sample - Y_LAG);
     endfunction
 
@@ -363,34 +379,35 @@ package chip_reference_pkg;
       return requests.size() > 0 && requests[0].cycle + DECISION_LAG <= core_next;
     endfunction
 
-    // Values a flag may have shown over [t0, t1]
-    function void flag_values(ref change_t changes[$], input real t0, input real t1,
-                              output bit can0, output bit can1, output int event_id, output bit event_value);
-      int state = 2;
+    // Values the ready flag may have shown the top over [t0, t1]. A change
+    // that an earlier decision of this branch has already seen stays seen.
+    function void ready_values(input real t0, input real t1, output bit can0, output bit can1,
+                               output int event_id, output bit event_value);
+      int state = 0;
       can0 = 0;
       can1 = 0;
       event_id = -1;
       event_value = 0;
-      foreach (changes[n]) begin
-        if (changes[n].t_hi < t0)
-          state = changes[n].value;
+      foreach (ready_changes[n]) begin
+        if (ready_changes[n].t_hi < t0)
+          state = ready_changes[n].value;
       end
-      if (state != 1)
+      if (state == 0)
         can0 = 1;
-      if (state != 0)
+      else
         can1 = 1;
-      foreach (changes[n]) begin
-        if (changes[n].t_hi >= t0 && changes[n].t_lo <= t1) begin
-          if (seen_new.exists(changes[n].id)) begin
-            can0 = changes[n].value == 0;
-            can1 = changes[n].value == 1;
+      foreach (ready_changes[n]) begin
+        if (ready_changes[n].t_hi >= t0 && ready_changes[n].t_lo <= t1) begin
+          if (seen_new.exists(ready_changes[n].id)) begin
+            can0 = ready_changes[n].value == 0;
+            can1 = ready_changes[n].value == 1;
           end else begin
-            if (changes[n].value)
+            if (ready_changes[n].value)
               can1 = 1;
             else
               can0 = 1;
-            event_id = changes[n].id;
-            event_value = changes[n].value;
+            event_id = ready_changes[n].id;
+            event_value = ready_changes[n].value;
           end
         end
       end
@@ -398,12 +415,8 @@ package chip_reference_pkg;
 
     function void evaluate_decision(output bit can_accept, output bit can_refuse);
       request_t r = requests[0];
-      bit early0;
-      bit early1;
-      bit loaded0;
-      bit loaded1;
-      int loaded_event;
-      bit loaded_event_value;
+      bit ready0;
+      bit ready1;
       real t0 = r.t - SYNC_MARGIN * core_period;
       real t1 = r.t + SYNC_MARGIN * core_period;
 
@@ -412,26 +425,28 @@ package chip_reference_pkg;
       can_refuse = 1;
       if (!r.locked || r.cycle - last_accept < SWITCH_SPACING)
         return;
-      flag_values(early_changes, t0, t1, early0, early1, pending_event, pending_event_value);
-      flag_values(loaded_changes, t0, t1, loaded0, loaded1, loaded_event, loaded_event_value);
-      can_accept = early0 && loaded1;
-      can_refuse = early1 || loaded0;
+      ready_values(t0, t1, ready0, ready1, pending_event, pending_event_value);
+      can_accept = ready1;
+      can_refuse = ready0;
       if (can_accept && !r.shadow_known && error_text == "")
         error_text = $sformatf("bench: request in cycle %0d may be accepted while the shadow bits are unknown", r.cycle);
     endfunction
 
     function void apply_decision(bit accept);
       request_t r = requests.pop_front();
+      decision_t decision;
       longint first_sample;
       real t_end;
 
-      if (pending_event >= 0) begin
-        if (accept && pending_event_value == 0)
-          seen_new[pending_event] = 1;
-        if (!accept && pending_event_value == 1)
-          seen_new[pending_event] = 1;
-      end
+      if (pending_event >= 0 && accept == pending_event_value)
+        seen_new[pending_event] = 1;
       pending_event = -1;
+
+      decision.cycle = r.cycle;
+      decision.accepted = accept;
+      decisions.push_back(decision);
+      if (decisions.size() > 64)
+        void'(decisions.pop_front());
 
       if (!accept) begin
         toggle_status(STATUS_REFUSED, r.t, r.t + 10 * core_period);
@@ -462,6 +477,14 @@ package chip_reference_pkg;
       end
     endfunction
 
+    // Outcome of the request in cycle c: 1 accepted, 0 refused, -1 not decided or not a request
+    function int decision_of(longint c);
+      foreach (decisions[n])
+        if (decisions[n].cycle == c)
+          return decisions[n].accepted;
+      return -1;
+    endfunction
+
     // ------------------------------------------------------------------
     // Beam-sum output
 
@@ -486,6 +509,8 @@ package chip_reference_pkg;
           for (int s = 0; s < SLOTS; s++) begin
             int j = tap_active[k][i][s + 8 * odd];
             int slot = (newest - j / 4) % 64;
+            if (j >= TAPS)
+              continue;
             sum_i[s] += tap_i[e][slot][j % 4];
             sum_q[s] += tap_q[e][slot][j % 4];
           end
@@ -493,21 +518,17 @@ package chip_reference_pkg;
       end
     endfunction
 
-    // Expected bsum_out in cycle core_next; sum_* hold the contribution when have_sum is set
+    // Expected bsum_out in cycle core_next
     function void expected_word(output bit valid_known, output bit valid, output bit data_known,
-                                output bit [319:0] data, output bit have_sum,
-                                output int sum_i[SLOTS], output int sum_q[SLOTS], output longint input_cycle);
+                                output bit [319:0] data, output longint input_cycle);
       word_t word;
+      int sum_i[SLOTS];
+      int sum_q[SLOTS];
       valid_known = 0;
       valid = 0;
       data_known = 0;
       data = '0;
-      have_sum = 0;
       input_cycle = core_next - BSUM_LATENCY;
-      foreach (sum_i[s]) begin
-        sum_i[s] = 0;
-        sum_q[s] = 0;
-      end
       while (words.size() > 0 && words[0].cycle < input_cycle)
         void'(words.pop_front());
       if (words.size() == 0 || words[0].cycle != input_cycle)
@@ -528,7 +549,6 @@ package chip_reference_pkg;
         return;
       end
       contribution(word.sample, word.odd, sum_i, sum_q);
-      have_sum = 1;
       data = add_slots(word.data, sum_i, sum_q);
     endfunction
 
@@ -539,34 +559,16 @@ package chip_reference_pkg;
       return (ring_head + q) % RING_BITS;
     endfunction
 
-    function void record_early(real t_lo, real t_hi, bit value);
-      change_t change;
-      change.t_lo = t_lo;
-      change.t_hi = t_hi;
-      change.value = value;
-      change.id = next_event++;
-      early_changes.push_back(change);
-      early = value;
-    endfunction
-
-    function void record_loaded(real t, bit value);
+    function void record_ready(real t, bit value);
       change_t change;
       change.t_lo = t;
       change.t_hi = t;
       change.value = value;
       change.id = next_event++;
-      loaded_changes.push_back(change);
-      loaded = value;
-    endfunction
-
-    // The bench reports every change of the ring_rst_n pin at the time it drives it
-    function void ring_reset_pin(real t, bit value);
-      if (value == 0 && !early_forced) begin
-        early_forced = 1;
-        record_early(t, NEVER, 1);
-        reset_rise_index = early_changes.size() - 1;
-        capture_unknown_until = NEVER;
-      end
+      ready_changes.push_back(change);
+      if (ready_changes.size() > 16)
+        void'(ready_changes.pop_front());
+      ready = value;
     endfunction
 
     // Captured statuses enter the ring as tagged bits at the first shift after the capture
@@ -594,7 +596,7 @@ package chip_reference_pkg;
       end
     endfunction
 
-    function void shift(bit value, real t);
+    function void shift(bit value);
       place_captures();
       ring_head = (ring_head + RING_BITS - 1) % RING_BITS;
       ring_value[ring_head] = value;
@@ -603,8 +605,7 @@ package chip_reference_pkg;
       shift_count = (shift_count + 1) % RING_BITS;
       if (shift_count == 0)
         shift_reached = 1;
-      if ((shift_reached && shift_count == 0) != loaded)
-        record_loaded(t, shift_reached && shift_count == 0);
+      loaded = shift_reached && shift_count == 0;
     endfunction
 
     // A shift that may or may not take place: keep only the bits both outcomes agree on
@@ -640,7 +641,9 @@ package chip_reference_pkg;
       capture_loaded = loaded;
     endfunction
 
-    function void ring_reset(real t);
+    // First edge at which a ring reset acts. Whether the shift due at that
+    // edge still takes place is left open.
+    function void ring_reset();
       ring_powered = 1;
       if (en_history[3])
         uncertain_shift(in_history[3]);
@@ -648,26 +651,28 @@ package chip_reference_pkg;
         en_history[n] = 0;
         in_history[n] = 0;
       end
-      seen_low = 0;
+      armed = 0;
       shift_count = 0;
       shift_reached = 0;
-      record_loaded(t, 0);
-      if (reset_rise_index >= 0)
-        early_changes[reset_rise_index].t_hi = t;
-      else
-        record_early(t, t, 1);
-      early_forced = 1;
-      reset_rise_index = -1;
+      loaded = 0;
       capture_unknown_until = NEVER;
       foreach (capture_state[s])
         capture_state[s] = 2;
     endfunction
 
+    // One ring_clk edge at time t with the inputs sampled there
     function void ring_step(real t, bit ring_rst_n, bit ring_en, bit ring_in);
+      bit acting;
       bit en_now;
-      bit late_before;
-      bit early_now;
+      bit late_before = late;
+      bit part_before = shift_count != 0;
+      bit late_samples = en_history[1] || en_history[2] || en_history[3];
+      bit early_samples = 0;
       int index_last = ring_index(RING_BITS - 1);
+
+      foreach (en_history[n])
+        if (n < 5)
+          early_samples |= en_history[n];
 
       // ring_out shows the last position of the cycle before
       out_value = ring_value[index_last];
@@ -677,56 +682,55 @@ package chip_reference_pkg;
       for (int n = RESET_DELAY; n > 0; n--)
         ring_rst_history[n] = ring_rst_history[n - 1];
       ring_rst_history[0] = ring_rst_n;
-      if (!ring_rst_history[RESET_DELAY]) begin
+      acting = !ring_rst_history[RESET_DELAY];
+
+      en_now = 0;
+      if (acting) begin
         if (ring_accepting || !ring_powered)
-          ring_reset(t);
+          ring_reset();
         ring_accepting = 0;
-        out_mask = 3;
-        return;
-      end
-      if (out_mask > 0)
-        out_mask--;
-
-      // First accepted edge after a ring reset: the flags fall somewhere after it
-      if (!ring_accepting) begin
+        foreach (capture_state[s])
+          capture_state[s] = 2;
+      end else begin
         ring_accepting = 1;
-        record_early(t, NEVER, 0);
-        release_fall_index = early_changes.size() - 1;
+
+        // ring_en counts once it was sampled low after a ring reset
+        en_now = ring_en && armed;
+        if (!ring_en && !armed) begin
+          armed = 1;
+          capture_unknown_until = t + 8 * ring_period;
+        end
+
+        if (en_history[3])
+          shift(in_history[3]);
+        else if (!late_before)
+          capture(t);
+
+        for (int n = 5; n > 0; n--) begin
+          en_history[n] = en_history[n - 1];
+          in_history[n] = in_history[n - 1];
+        end
+        en_history[0] = en_now;
+        in_history[0] = ring_in;
       end
 
-      en_now = ring_en && seen_low;
-      if (!ring_en && !seen_low) begin
-        seen_low = 1;
-        early_forced = 0;
-        capture_unknown_until = t + 8 * ring_period;
-        if (release_fall_index >= 0)
-          early_changes[release_fall_index].t_hi = t + 8 * ring_period;
-        release_fall_index = -1;
-      end
+      // Late flag: from two edges after a sample to four, and while the
+      // shifts since the ring reset are not a whole multiple of L; it rises
+      // two edges after a ring reset acts. The early flag covers the samples
+      // from their own edge to five edges after, and the late flag one edge on.
+      late = acting_history[1] || late_samples || part_before;
+      early = acting || en_now || early_samples || late_before;
+      for (int n = 2; n > 0; n--)
+        acting_history[n] = acting_history[n - 1];
+      acting_history[0] = acting;
 
-      late_before = en_history[2] || en_history[3] || en_history[4];
-      if (en_history[3])
-        shift(in_history[3], t);
-      else if (!late_before)
-        capture(t);
-
-      for (int n = 5; n > 0; n--) begin
-        en_history[n] = en_history[n - 1];
-        in_history[n] = in_history[n - 1];
-      end
-      en_history[0] = en_now;
-      in_history[0] = ring_in;
-
-      early_now = 0;
-      foreach (en_history[n])
-        early_now |= en_history[n];
-      if (!early_forced && early_now != early)
-        record_early(t, t, early_now);
+      if ((!early && loaded) != ready)
+        record_ready(t, !early && loaded);
     endfunction
 
     // Expected ring_out in the cycle after the last ring_step: 0, 1, or 2 when unknown
     function int expected_ring_out();
-      if (!ring_powered || out_mask > 0 || !out_known)
+      if (!ring_powered || !out_known)
         return 2;
       if (out_tag == 0)
         return out_value;
@@ -736,6 +740,10 @@ package chip_reference_pkg;
     // The active contents, as the bench reads them for its own planning
     function int active_delay(int element);
       return delay_active[element];
+    endfunction
+
+    function int active_tap(int tile, int local_index, int beam);
+      return tap_active[tile][local_index][beam];
     endfunction
 
   endclass

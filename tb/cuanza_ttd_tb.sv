@@ -1,16 +1,28 @@
-// Self-checking bench of cuanza_ttd against the chip reference model
+// Self-checking testbench of cuanza_ttd against the chip reference model
 `timescale 1ns / 1ps
 
 module cuanza_ttd_tb;
   import reference_pkg::*;
   import chip_reference_pkg::*;
 
-  localparam real RING_PERIOD = 20.0;
-  localparam real FAST_RING_PERIOD = 10.0;
+  // The ring period is 0.32% off 20 ns, so that the two clocks drift against
+  // each other. In the middle of a burst only the shift register moves, so we
+  // run the ring clock faster there to keep the runs short; the first and last
+  // SLOW_BITS bits of every burst and all idle cycles keep the nominal period.
+  localparam real RING_PERIOD = 20.064;
+  localparam real FAST_RING_PERIOD = 1.0;
   localparam real RING_PHASE = 0.37;
+  localparam int SLOW_BITS = 12;
+
   localparam int MAX_BRANCHES = 16;
   localparam int MAX_REPORTS = 10;
   localparam int HISTORY = 4096;
+  localparam real WATCHDOG_NS = 200.0e3;
+  localparam int ELEM_LATENCY_LIMIT = 24;
+
+  // Cycles without stream words after a core reset ends, except where a run
+  // locks on purpose in the first accepted cycle
+  localparam int LOCK_GAP = 2 * TILES;
 
   // Traffic kinds
   localparam int ELEM_RANDOM = 0;
@@ -20,7 +32,225 @@ module cuanza_ttd_tb;
   localparam int BSUM_ZERO = 1;
   localparam int BSUM_WRAP = 2;
 
+  // Decisions a run expects
+  localparam int REFUSE = 0;
+  localparam int ACCEPT = 1;
+
+  // One ring_clk cycle of the ring inputs
+  typedef struct packed {
+    bit reset;
+    bit fast;
+    bit en;
+    bit data;
+  } ring_entry_t;
+
+  // ----------------------------------------------------------------------
+  // Stimulus
+
+  class chip_stimulus;
+    int delay[ELEMENTS];
+    int tap[TILES][TILE_ELEMENTS][BEAMS];
+
+    function bit chance(int percent);
+      return $urandom_range(99) < percent;
+    endfunction
+
+    // A tap index; past_end_percent of them past the window where the index width leaves room
+    function int pick_tap(int past_end_percent);
+      if (TAPS < (1 << TAP_BITS) && chance(past_end_percent))
+        return $urandom_range((1 << TAP_BITS) - 1, TAPS);
+      return $urandom_range(TAPS - 1);
+    endfunction
+
+    function void draw(int delay_low, int delay_high, int past_end_percent = 0);
+      foreach (delay[e])
+        delay[e] = $urandom_range(delay_high, delay_low);
+      draw_taps(past_end_percent);
+    endfunction
+
+    function void draw_taps(int past_end_percent = 0);
+      foreach (tap[k, i, b])
+        tap[k][i][b] = pick_tap(past_end_percent);
+    endfunction
+
+    // Mostly fractional taps, which saturate on full-scale input
+    function void draw_fractional();
+      foreach (tap[k, i, b])
+        tap[k][i][b] = 4 * $urandom_range(WINDOW_DEPTH - 1) + 1 + $urandom_range(2);
+    endfunction
+
+    // Distinct coarse delays over the elements, and distinct taps over the
+    // beams of each element, so beam b and beam b + 8 never share one
+    function void draw_distinct();
+      int order[$];
+      int spacing = (D_MAX - D_MIN + 1) / ELEMENTS;
+      for (int e = 0; e < ELEMENTS; e++)
+        order.push_back(e);
+      order.shuffle();
+      foreach (delay[e])
+        delay[e] = D_MIN + spacing * order[e] + $urandom_range(spacing - 1);
+      for (int k = 0; k < TILES; k++)
+        for (int i = 0; i < TILE_ELEMENTS; i++) begin
+          int taps[$];
+          for (int j = 0; j < TAPS; j++)
+            taps.push_back(j);
+          taps.shuffle();
+          for (int b = 0; b < BEAMS; b++)
+            tap[k][i][b] = taps[b % TAPS];
+        end
+    endfunction
+
+    // Ring image of this configuration; the read-only positions get random bits
+    function ring_vector_t image();
+      ring_vector_t vector;
+      for (int q = 0; q < RING_BITS; q++)
+        vector[q] = 1'($urandom_range(1));
+      foreach (delay[e])
+        for (int t = 0; t < DELAY_BITS; t++)
+          vector[delay_position(e, t)] = 1'(delay[e] >> t);
+      foreach (tap[k, i, b])
+        for (int t = 0; t < TAP_BITS; t++)
+          vector[tap_position(k, i, b, t)] = 1'(tap[k][i][b] >> t);
+      return vector;
+    endfunction
+
+    function bit [511:0] elem_word(int kind);
+      bit [511:0] word;
+      for (int n = 0; n < 16; n++)
+        word[32 * n +: 32] = $urandom;
+      if (kind == ELEM_ZERO)
+        word = '0;
+      if (kind == ELEM_FULL_SCALE)
+        for (int n = 0; n < 64; n++)
+          word[8 * n +: 8] = word[8 * n] ? 8'h7f : 8'h80;
+      return word;
+    endfunction
+
+    function bit [319:0] bsum_word(int kind);
+      bit [319:0] word;
+      for (int n = 0; n < 10; n++)
+        word[32 * n +: 32] = $urandom;
+      if (kind == BSUM_ZERO)
+        word = '0;
+      if (kind == BSUM_WRAP)
+        for (int n = 0; n < 2 * SLOTS; n++) begin
+          int offset = $urandom_range(20000);
+          case ($urandom_range(3))
+            0: word[20 * n +: 20] = 20'h7ffff - 20'(offset);
+            1: word[20 * n +: 20] = 20'h80000 + 20'(offset);
+            2: word[20 * n +: 20] = 20'hfffff - 20'(offset);
+            default: word[20 * n +: 20] = 20'(offset);
+          endcase
+        end
+      return word;
+    endfunction
+
+    // Coarse-delay changes covered, by old phase, new phase and switch phase
+    bit covered[4][4][4];
+
+    function int jumps_left();
+      int left = 0;
+      foreach (covered[o, n, p])
+        left += !covered[o][n][p];
+      return left;
+    endfunction
+
+    // Switch phase of element e: its first sample with the new delay, modulo four
+    function int switch_phase(int e, int first_sample_phase);
+      return (first_sample_phase + tile_of_element(e) + 3) % 4;
+    endfunction
+
+    // New delays for a switch whose sample S has the given phase, each
+    // covering a case that neither earlier switches nor other elements cover
+    function void plan_jumps(chip_reference model, int first_sample_phase);
+      bit planned[4][4][4] = covered;
+      foreach (delay[e]) begin
+        int old_delay = model.active_delay(e);
+        int old_phase = old_delay % 4;
+        int phase = switch_phase(e, first_sample_phase);
+        int new_phase = -1;
+        for (int p = 0; p < 4 && new_phase < 0; p++)
+          if (!planned[old_phase][(old_phase + p) % 4][phase])
+            new_phase = (old_phase + p) % 4;
+        if (new_phase < 0)
+          new_phase = $urandom_range(3);
+        planned[old_phase][new_phase][phase] = 1;
+        do
+          delay[e] = D_MIN + 4 * $urandom_range((D_MAX - D_MIN) / 4) + (new_phase - D_MIN % 4 + 4) % 4;
+        while (delay[e] == old_delay || delay[e] > D_MAX);
+      end
+    endfunction
+
+    function void mark_jumps(chip_reference model, int first_sample_phase);
+      foreach (delay[e])
+        covered[model.active_delay(e) % 4][delay[e] % 4][switch_phase(e, first_sample_phase)] = 1;
+    endfunction
+
+    // Difference of two beam-sum words in one slot, I in the high half
+    function bit [39:0] slot_difference(bit [319:0] later, bit [319:0] earlier, int s);
+      return {later[40 * s + 20 +: 20] - earlier[40 * s + 20 +: 20], later[40 * s +: 20] - earlier[40 * s +: 20]};
+    endfunction
+  endclass
+
+  // Ring inputs, one entry per ring_clk cycle
+  class ring_plan;
+    ring_entry_t entries[$];
+    int pause_at[$];
+    int pause_length = 0;
+
+    function void idle(int cycles);
+      ring_entry_t entry = '{reset: 0, fast: 0, en: 0, data: 0};
+      repeat (cycles) entries.push_back(entry);
+    endfunction
+
+    function void hold(int cycles, bit reset, bit en);
+      ring_entry_t entry = '{reset: reset, fast: 0, en: en, data: 0};
+      repeat (cycles) entries.push_back(entry);
+    endfunction
+
+    // Bits first to first + count - 1 of a burst that sends vector, position
+    // L - 1 first, so that bit q ends at position q; a pause of pause_length
+    // idle cycles goes before every bit number listed in pause_at
+    function void burst(ring_vector_t vector, int first = 0, int count = RING_BITS);
+      for (int n = first; n < first + count; n++) begin
+        ring_entry_t entry;
+        foreach (pause_at[p])
+          if (pause_at[p] == n)
+            idle(pause_length);
+        entry.reset = 0;
+        entry.fast = n >= first + SLOW_BITS && n < first + count - SLOW_BITS;
+        entry.en = 1;
+        entry.data = vector[RING_BITS - 1 - n];
+        entries.push_back(entry);
+      end
+    endfunction
+
+    function real period_of(int j);
+      if (j < entries.size() && entries[j].fast)
+        return FAST_RING_PERIOD;
+      return RING_PERIOD;
+    endfunction
+
+    // Time of the edge that samples entry j, given the time of the next falling edge
+    function real edge_time(int j, real next_fall);
+      real t = next_fall;
+      for (int n = 0; n < j; n++)
+        t += period_of(n);
+      return t + period_of(j) / 2;
+    endfunction
+
+    // Index of the last entry with ring_en high
+    function int last_enabled();
+      for (int j = entries.size() - 1; j >= 0; j--)
+        if (entries[j].en)
+          return j;
+      return -1;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------
   // Pins
+
   logic clk_core = 1'b1;
   logic ring_clk = 1'b1;
   logic rst_n = 1'b0;
@@ -59,11 +289,12 @@ module cuanza_ttd_tb;
     .scan_out      (scan_out)
   );
 
+  // ----------------------------------------------------------------------
   // Run state
+
   string test_name = "workload";
   real core_period = 1.0;
   real ring_half = RING_PERIOD / 2;
-  real ring_half_request = RING_PERIOD / 2;
   real ring_next_edge = 0.0;
   longint core_cycle = 0;
   longint ring_cycle = 0;
@@ -71,6 +302,8 @@ module cuanza_ttd_tb;
   event core_done;
   event ring_done;
   chip_reference branches[$];
+  chip_stimulus stimulus = new();
+  ring_plan ring = new();
 
   // Core drive plan
   bit rst_drive = 0;
@@ -83,26 +316,27 @@ module cuanza_ttd_tb;
   bit switch_high[longint];
   bit rst_plan[longint];
   bit elem_valid_plan[longint];
+  bit bsum_valid_plan[longint];
   bit [511:0] elem_data_plan[longint];
 
-  // Ring drive plan: bit 1 is ring_en, bit 0 is ring_in
-  bit ring_rst_drive = 0;
-  bit [1:0] ring_queue[$];
-
-  // Histories for the measured figures, by cycle modulo HISTORY
+  // Pin histories for the measured figures, by cycle modulo HISTORY
   bit [319:0] input_history[HISTORY];
   bit [319:0] output_history[HISTORY];
-  bit [319:0] expected_history[HISTORY];
-  bit expected_known[HISTORY];
+  bit output_valid_history[HISTORY];
+
+  // What the run has checked
   longint words_checked = 0;
   longint valid_words_checked = 0;
-
-  // Configuration written into the ring
-  int config_delay[ELEMENTS];
-  int config_tap[TILES][TILE_ELEMENTS][BEAMS];
+  longint ring_bits_checked = 0;
+  int decisions_checked = 0;
+  int min_ring_bits = RING_BITS;
 
   // ----------------------------------------------------------------------
   // Reporting
+
+  function automatic void step(string text);
+    $display("cycle %0d: %s", core_cycle, text);
+  endfunction
 
   function automatic void fail(string text);
     failures++;
@@ -120,78 +354,14 @@ module cuanza_ttd_tb;
   endfunction
 
   // ----------------------------------------------------------------------
-  // Clocks
-
-  task automatic run_core_clock();
-    forever begin
-      #(core_period / 2) clk_core = 1'b0;
-      #(core_period / 2) clk_core = 1'b1;
-    end
-  endtask
-
-  task automatic run_ring_clock();
-    #(RING_PHASE);
-    ring_half = ring_half_request;
-    ring_next_edge = $realtime + ring_half;
-    ring_clk = 1'b0;
-    forever begin
-      #(ring_half) ring_clk = 1'b1;
-      #(ring_half);
-      ring_half = ring_half_request;
-      ring_next_edge = $realtime + ring_half;
-      ring_clk = 1'b0;
-    end
-  endtask
-
-  function automatic real core_edge_time(longint c);
-    return (c + 1) * core_period;
-  endfunction
-
-  function automatic longint cycle_near(real t);
-    return longint'($floor(t / core_period + 0.5)) - 1;
-  endfunction
-
-  // Time of the ring edge j ticks after the last prepared one, with the requested period from the next negedge on
-  function automatic real ring_edge_ahead(int j);
-    return ring_next_edge + ring_half + ring_half_request + (j - 1) * 2 * ring_half_request;
-  endfunction
-
-  // ----------------------------------------------------------------------
-  // Core domain: check, drive, model
+  // Core domain: check the outputs, drive the inputs, step the model
 
   function automatic bit model_locked();
     return branches[0].locked && branches[0].core_accepting;
   endfunction
 
-  function automatic bit [511:0] next_elem_data();
-    bit [511:0] data;
-    for (int n = 0; n < 16; n++)
-      data[32 * n +: 32] = $urandom;
-    if (elem_kind == ELEM_ZERO)
-      data = '0;
-    if (elem_kind == ELEM_FULL_SCALE)
-      for (int n = 0; n < 64; n++)
-        data[8 * n +: 8] = data[8 * n] ? 8'h7f : 8'h80;
-    return data;
-  endfunction
-
-  function automatic bit [319:0] next_bsum_data();
-    bit [319:0] data;
-    for (int n = 0; n < 10; n++)
-      data[32 * n +: 32] = $urandom;
-    if (bsum_kind == BSUM_ZERO)
-      data = '0;
-    if (bsum_kind == BSUM_WRAP)
-      for (int n = 0; n < 16; n++) begin
-        int offset = $urandom_range(20000);
-        case ($urandom_range(3))
-          0: data[20 * n +: 20] = 20'h7ffff - 20'(offset);
-          1: data[20 * n +: 20] = 20'h80000 + 20'(offset);
-          2: data[20 * n +: 20] = 20'hfffff - 20'(offset);
-          default: data[20 * n +: 20] = 20'(offset);
-        endcase
-      end
-    return data;
+  function automatic bit even_cycle(longint c);
+    return (c - branches[0].lock_cycle) % 2 == 0;
   endfunction
 
   task automatic check_core_outputs();
@@ -209,26 +379,20 @@ module cuanza_ttd_tb;
       bit valid;
       bit data_known;
       bit [319:0] data;
-      bit have_sum;
-      int sum_i[SLOTS];
-      int sum_q[SLOTS];
       longint input_cycle;
-      branches[n].expected_word(valid_known, valid, data_known, data, have_sum, sum_i, sum_q, input_cycle);
+      branches[n].expected_word(valid_known, valid, data_known, data, input_cycle);
       if (n == 0) begin
         first_valid_known = valid_known;
         first_valid = valid;
         first_data_known = data_known;
         first_data = data;
         first_input = input_cycle;
-        if (input_cycle >= 0) begin
-          expected_history[input_cycle % HISTORY] = data;
-          expected_known[input_cycle % HISTORY] = data_known;
-        end
       end
       if ((!valid_known || observed_valid === valid) && (!data_known || observed_data === data))
         kept.push_back(branches[n]);
     end
     output_history[core_cycle % HISTORY] = observed_data;
+    output_valid_history[core_cycle % HISTORY] = observed_valid === 1'b1;
 
     if (kept.size() == 0) begin
       fail($sformatf("cycle %0d (input cycle %0d): bsum_out_valid %b expected %b%s, data%s expected%s",
@@ -274,45 +438,42 @@ module cuanza_ttd_tb;
   endtask
 
   task automatic core_tick();
-    bit drive_rst;
     bit drive_elem_valid;
     bit [511:0] drive_elem_data;
     bit drive_bsum_valid;
     bit [319:0] drive_bsum_data;
     bit drive_switch;
-    real t_edge = core_edge_time(core_cycle);
+    real t_edge = (core_cycle + 1) * core_period;
 
     check_core_outputs();
 
-    // Inputs of this cycle
     if (rst_plan.exists(core_cycle)) begin
       rst_drive = rst_plan[core_cycle];
       rst_plan.delete(core_cycle);
     end
-    drive_rst = rst_drive;
     drive_elem_valid = 0;
-    if (elem_enable) begin
-      if (!model_locked())
-        drive_elem_valid = 1;
-      else
-        drive_elem_valid = ((core_cycle - branches[0].lock_cycle) % 2 == 0) && ($urandom_range(99) >= elem_gap_percent);
-    end
+    if (elem_enable)
+      drive_elem_valid = model_locked() ? even_cycle(core_cycle) && !stimulus.chance(elem_gap_percent) : 1'b1;
     if (elem_valid_plan.exists(core_cycle)) begin
       drive_elem_valid = elem_valid_plan[core_cycle];
       elem_valid_plan.delete(core_cycle);
     end
-    drive_elem_data = next_elem_data();
+    drive_elem_data = stimulus.elem_word(elem_kind);
     if (elem_data_plan.exists(core_cycle)) begin
       drive_elem_data = elem_data_plan[core_cycle];
       elem_data_plan.delete(core_cycle);
     end
-    drive_bsum_valid = bsum_enable && ($urandom_range(99) >= bsum_gap_percent);
-    drive_bsum_data = next_bsum_data();
+    drive_bsum_valid = bsum_enable && !stimulus.chance(bsum_gap_percent);
+    if (bsum_valid_plan.exists(core_cycle)) begin
+      drive_bsum_valid = bsum_valid_plan[core_cycle];
+      bsum_valid_plan.delete(core_cycle);
+    end
+    drive_bsum_data = stimulus.bsum_word(bsum_kind);
     drive_switch = switch_high.exists(core_cycle);
     if (drive_switch)
       switch_high.delete(core_cycle);
 
-    rst_n = drive_rst;
+    rst_n = rst_drive;
     elem_valid = drive_elem_valid;
     elem_data = drive_elem_data;
     bsum_in_valid = drive_bsum_valid;
@@ -321,24 +482,28 @@ module cuanza_ttd_tb;
     input_history[core_cycle % HISTORY] = drive_bsum_data;
 
     foreach (branches[n])
-      branches[n].core_step(core_cycle, t_edge, drive_rst, drive_elem_valid, drive_elem_data,
+      branches[n].core_step(core_cycle, t_edge, rst_drive, drive_elem_valid, drive_elem_data,
                             drive_bsum_valid, drive_bsum_data, drive_switch);
     settle_decisions();
     core_cycle++;
     ->core_done;
   endtask
 
-  always @(negedge clk_core)
-    core_tick();
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2) clk_core = 1'b0;
+      core_tick();
+      #(core_period / 2) clk_core = 1'b1;
+    end
+  endtask
 
   // ----------------------------------------------------------------------
-  // Ring domain: check, drive, model
+  // Ring domain: check ring_out, drive the inputs, step the model
 
-  task automatic ring_tick();
+  task automatic ring_tick(ring_entry_t entry);
     logic observed = ring_out;
     chip_reference kept[$];
     int first_expected = 2;
-    bit [1:0] entry;
 
     foreach (branches[n]) begin
       int expected = branches[n].expected_ring_out();
@@ -348,32 +513,50 @@ module cuanza_ttd_tb;
         kept.push_back(branches[n]);
     end
     if (kept.size() == 0) begin
-      fail($sformatf("ring cycle %0d (%0.1f ns): ring_out %b expected %0d", ring_cycle, $realtime, observed,
+      fail($sformatf("ring cycle %0d (%0.3f ns): ring_out %b expected %0d", ring_cycle, $realtime, observed,
                      first_expected));
       kept.push_back(branches[0]);
     end
     branches = kept;
+    if (first_expected != 2)
+      ring_bits_checked++;
 
-    if (ring_rst_n !== ring_rst_drive)
-      foreach (branches[n])
-        branches[n].ring_reset_pin($realtime, ring_rst_drive);
-    ring_rst_n = ring_rst_drive;
-    entry = {1'b0, 1'($urandom_range(1))};
-    if (ring_queue.size() > 0)
-      entry = ring_queue.pop_front();
-    ring_en = entry[1];
-    ring_in = entry[0];
-
+    ring_rst_n = !entry.reset;
+    ring_en = entry.en;
+    ring_in = entry.data;
     foreach (branches[n]) begin
       branches[n].ring_period = 2 * ring_half;
-      branches[n].ring_step(ring_next_edge, ring_rst_drive, entry[1], entry[0]);
+      branches[n].ring_step(ring_next_edge, !entry.reset, entry.en, entry.data);
     end
     ring_cycle++;
     ->ring_done;
   endtask
 
-  always @(negedge ring_clk)
-    ring_tick();
+  task automatic run_ring_clock();
+    #(RING_PHASE);
+    forever begin
+      ring_entry_t entry = '{reset: 0, fast: 0, en: 0, data: 0};
+      ring_clk = 1'b0;
+      entry.data = 1'($urandom_range(1));
+      if (ring.entries.size() > 0)
+        entry = ring.entries.pop_front();
+      ring_half = (entry.fast ? FAST_RING_PERIOD : RING_PERIOD) / 2;
+      ring_next_edge = $realtime + ring_half;
+      ring_tick(entry);
+      #(ring_half) ring_clk = 1'b1;
+      #(ring_half);
+    end
+  endtask
+
+  // Time of the edge that will sample ring entry j
+  function automatic real ring_edge_ahead(int j);
+    return ring.edge_time(j, ring_next_edge + ring_half);
+  endfunction
+
+  // Core cycle whose edge is nearest time t
+  function automatic longint cycle_near(real t);
+    return longint'($floor(t / core_period + 0.5)) - 1;
+  endfunction
 
   // ----------------------------------------------------------------------
   // Director steps
@@ -392,43 +575,76 @@ module cuanza_ttd_tb;
   endtask
 
   task automatic wait_ring_idle();
-    while (ring_queue.size() > 0)
+    while (ring.entries.size() > 0)
       @(ring_done);
     ring_wait(12);
-  endtask
-
-  // Pulse rst_n low for the given number of edges, starting a few cycles ahead; returns the first low cycle
-  task automatic core_reset_pulse(int low_cycles, output longint first_low);
-    first_low = core_cycle + 2;
-    rst_plan[first_low] = 0;
-    rst_plan[first_low + low_cycles] = 1;
-    core_wait_until(first_low + low_cycles + RESET_DELAY);
-  endtask
-
-  task automatic core_reset_and_settle();
-    longint first_low;
-    core_reset_pulse(3, first_low);
-    core_wait(80);
   endtask
 
   function automatic void request_at(longint c);
     switch_high[c] = 1;
   endfunction
 
-  // A request well away from any ring activity, then time for the switch to settle
-  task automatic request_and_settle(int settle);
-    request_at(core_cycle + 2);
+  // Every open outcome must agree with what the run expects of the request in cycle c
+  task automatic expect_decision(longint c, int expected, string what);
+    core_wait_until(c + DECISION_LAG + 1);
+    check_decision(c, expected, what);
+  endtask
+
+  function automatic void check_decision(longint c, int expected, string what);
+    foreach (branches[n]) begin
+      int outcome = branches[n].decision_of(c);
+      if (outcome != expected)
+        fail($sformatf("bench: %s, request in cycle %0d %s, expected %s", what, c,
+                       outcome < 0 ? "not decided" : outcome ? "accepted" : "refused", expected ? "accepted" : "refused"));
+    end
+    decisions_checked++;
+  endfunction
+
+  // A request well away from any ring activity, then time for it to show
+  task automatic switch_and_settle(int settle, int expected = ACCEPT, string what = "switch on an idle loaded ring");
+    longint c = core_cycle + 2;
+    request_at(c);
+    expect_decision(c, expected, what);
     core_wait(settle);
   endtask
 
+  // rst_n low for low_cycles pin cycles from first_low; returns the first cycle that the chip accepts again
+  function automatic longint core_reset_at(longint first_low, int low_cycles);
+    rst_plan[first_low] = 0;
+    rst_plan[first_low + low_cycles] = 1;
+    return first_low + low_cycles + RESET_DELAY;
+  endfunction
+
+  // Streams off from the first accepted cycle after a core reset until LOCK_GAP cycles later
+  task automatic hold_streams(longint first_accepted);
+    bit elem_was = elem_enable;
+    bit bsum_was = bsum_enable;
+    core_wait_until(first_accepted - 1);
+    elem_enable = 0;
+    bsum_enable = 0;
+    core_wait_until(first_accepted + LOCK_GAP - 1);
+    elem_enable = elem_was;
+    bsum_enable = bsum_was;
+  endtask
+
+  task automatic quiet_core_reset(int low_cycles, output longint first_accepted);
+    first_accepted = core_reset_at(core_cycle + 2, low_cycles);
+    hold_streams(first_accepted);
+  endtask
+
+  task automatic core_reset_and_settle(int settle = 80);
+    longint first_accepted;
+    quiet_core_reset(3, first_accepted);
+    core_wait(settle);
+  endtask
+
+  // Both resets from time zero; the ring leaves reset first
   task automatic power_up();
-    foreach (branches[n])
-      branches[n].ring_reset_pin(0.0, 0);
+    ring.hold(8, 1, 0);
+    ring.idle(4);
     rst_plan[24] = 1;
-    ring_wait(8);
-    ring_rst_drive = 1;
-    ring_wait(10);
-    core_wait_until(40);
+    ring_wait(16);
+    core_wait_until(24 + RESET_DELAY + LOCK_GAP);
   endtask
 
   task automatic start_traffic();
@@ -437,435 +653,527 @@ module cuanza_ttd_tb;
     core_wait(4);
   endtask
 
-  // ----------------------------------------------------------------------
-  // Configurations and ring bursts
-
-  function automatic ring_vector_t config_vector();
-    ring_vector_t vector;
-    for (int q = 0; q < RING_BITS; q++)
-      vector[q] = 1'($urandom_range(1));
-    for (int e = 0; e < ELEMENTS; e++)
-      for (int t = 0; t < DELAY_BITS; t++)
-        vector[delay_position(e, t)] = 1'(config_delay[e] >> t);
-    for (int k = 0; k < TILES; k++)
-      for (int i = 0; i < TILE_ELEMENTS; i++)
-        for (int b = 0; b < BEAMS; b++)
-          for (int t = 0; t < TAP_BITS; t++)
-            vector[tap_position(k, i, b, t)] = 1'(config_tap[k][i][b] >> t);
-    return vector;
-  endfunction
-
-  function automatic void random_config(int delay_low, int delay_high);
-    for (int e = 0; e < ELEMENTS; e++)
-      config_delay[e] = $urandom_range(delay_high, delay_low);
-    for (int k = 0; k < TILES; k++)
-      for (int i = 0; i < TILE_ELEMENTS; i++)
-        for (int b = 0; b < BEAMS; b++)
-          config_tap[k][i][b] = $urandom_range(TAPS - 1);
-  endfunction
-
-  // Queue a burst of L bits, first bit first; each entry may be preceded by idle cycles
-  function automatic void queue_burst(ring_vector_t vector);
-    for (int n = 0; n < RING_BITS; n++)
-      ring_queue.push_back({1'b1, vector[RING_BITS - 1 - n]});
-  endfunction
-
-  // Run the queued burst; the fast period covers all but its first and last bits
-  task automatic run_burst(bit fast);
-    int total = ring_queue.size();
-    if (fast) begin
-      while (ring_queue.size() > total - 12)
-        @(ring_done);
-      ring_half_request = FAST_RING_PERIOD / 2;
-      while (ring_queue.size() > 24)
-        @(ring_done);
-      ring_half_request = RING_PERIOD / 2;
-    end
+  task automatic ring_load(ring_vector_t vector);
+    ring.burst(vector);
     wait_ring_idle();
   endtask
 
-  task automatic ring_load(bit fast);
-    queue_burst(config_vector());
-    run_burst(fast);
+  task automatic load_config();
+    ring_load(stimulus.image());
   endtask
 
   // ----------------------------------------------------------------------
   // Measured figures
 
-  // Cycles from a word at bsum_in to the output word that carries it
+  // Cycles from a gap in bsum_in_valid to the gap at bsum_out_valid
   task automatic measure_bsum_latency(output int latency);
-    longint marker = core_cycle + 4;
+    longint gap = core_cycle + 4;
     latency = -1;
-    core_wait_until(marker + 2 * BSUM_LATENCY + 4);
-    if (!expected_known[marker % HISTORY]) begin
-      fail("bench: no model word for the latency marker");
-      return;
-    end
-    for (longint c = marker + 1; c <= marker + 2 * BSUM_LATENCY; c++)
-      if (output_history[c % HISTORY] == expected_history[marker % HISTORY]) begin
-        latency = int'(c - marker);
+    bsum_valid_plan[gap] = 0;
+    core_wait_until(gap + 2 * BSUM_LATENCY + 4);
+    for (longint c = gap + 1; c <= gap + 2 * BSUM_LATENCY; c++)
+      if (!output_valid_history[c % HISTORY] && output_valid_history[(c - 1) % HISTORY]
+          && output_valid_history[(c + 1) % HISTORY]) begin
+        latency = int'(c - gap);
         break;
       end
     if (latency < 0)
-      fail("the bsum_in marker word never reached bsum_out");
+      fail("the gap in bsum_in_valid never reached bsum_out_valid");
+  endtask
+
+  // Element input to the adder of one beam, less the programmed delay, from an impulse on one element
+  task automatic measure_elem_latency(int latency, output int figure);
+    int element = -1;
+    int beam = -1;
+    int tile;
+    int tap;
+    int delay;
+    longint impulse_cycle;
+    longint arrival = -1;
+
+    // A beam of 8 to 15 whose tap has phase 0, so the impulse reaches it in one sample
+    for (int e = 0; e < ELEMENTS && element < 0; e++)
+      for (int b = SLOTS; b < BEAMS && element < 0; b++)
+        if (branches[0].active_tap(tile_of_element(e), local_of_element(e), b) % 4 == 0
+            && branches[0].active_tap(tile_of_element(e), local_of_element(e), b) < TAPS) begin
+          element = e;
+          beam = b;
+        end
+    figure = -1;
+    if (element < 0) begin
+      fail("bench: no beam with a phase-0 tap for the latency impulse");
+      return;
+    end
+    tile = tile_of_element(element);
+    tap = branches[0].active_tap(tile, local_of_element(element), beam);
+    delay = branches[0].active_delay(element);
+
+    elem_kind = ELEM_ZERO;
+    core_wait(2 * (D_MAX + WINDOW_DEPTH + 8));
+    impulse_cycle = core_cycle + 3;
+    if (!even_cycle(impulse_cycle))
+      impulse_cycle++;
+    elem_data_plan[impulse_cycle] = 512'(16'h6440) << (16 * element);
+    core_wait_until(impulse_cycle + 2 * (delay + WINDOW_DEPTH) + 2 * latency + 40);
+    for (longint c = impulse_cycle; c < impulse_cycle + 2 * (delay + WINDOW_DEPTH) + 40; c++)
+      if (!even_cycle(c) && stimulus.slot_difference(output_history[(c + latency) % HISTORY],
+                                                     input_history[c % HISTORY], beam - SLOTS) != 0) begin
+        arrival = c;
+        break;
+      end
+    elem_kind = ELEM_RANDOM;
+    if (arrival < 0) begin
+      fail("the element impulse never reached its beam");
+      return;
+    end
+
+    // Tile k adds onto a word at its register B, 3 + 2k cycles after the word's pin cycle
+    figure = int'(arrival + 3 + 2 * tile - impulse_cycle) - 2 * delay - 2 * (tap / 4);
+    $display("elem latency: element %0d, beam %0d, tile %0d, tap %0d, delay %0d: %0d cycles less the delay",
+             element, beam, tile, tap, delay, figure);
   endtask
 
   // ----------------------------------------------------------------------
   // Runs
 
+  // Steady state with every element and beam distinct, and the three figures
   task automatic test_workload();
     int latency;
-    int impulse_element = 1;
-    int impulse_beam = 11;
-    int impulse_tile;
+    int elem_latency;
     longint window_start;
     longint window_words;
     longint window_cycles;
-    longint impulse_cycle;
-    longint arrival;
 
+    // One load only, so ring_out shows no known contents
+    min_ring_bits = 0;
     power_up();
     start_traffic();
+    stimulus.draw_distinct();
+    load_config();
+    switch_and_settle(2 * (D_MAX + WINDOW_DEPTH + 16));
 
-    // Distinct delays, and a permutation of the taps over the beams of each element
-    for (int e = 0; e < ELEMENTS; e++)
-      config_delay[e] = D_MIN + 8 * ((e * 13) % ELEMENTS) + $urandom_range(7);
-    for (int k = 0; k < TILES; k++)
-      for (int i = 0; i < TILE_ELEMENTS; i++)
-        for (int b = 0; b < BEAMS; b++)
-          config_tap[k][i][b] = (7 * b + 3 * element_of(k, i)) % TAPS;
-    ring_load(0);
-    request_and_settle(2 * (D_MAX + 40));
-
-    // Steady state over every cycle of the window
     window_start = core_cycle;
     window_words = valid_words_checked;
-    core_wait(4000);
+    core_wait(2000);
     window_cycles = core_cycle - window_start;
     window_words = valid_words_checked - window_words;
     $display("FIGURE pairs_per_cycle %0d", (window_words * ELEMENTS * SLOTS) / window_cycles);
 
     measure_bsum_latency(latency);
     $display("FIGURE bsum_latency_cycles %0d", latency);
+    if (latency != BSUM_LATENCY)
+      fail($sformatf("beam-sum latency %0d cycles, specified %0d", latency, BSUM_LATENCY));
 
-    // Impulse on one element, tap 0 of beam 11, all else zero
-    elem_kind = ELEM_ZERO;
-    core_wait(2 * (D_MAX + 20));
-    impulse_cycle = core_cycle + 3;
-    if ((impulse_cycle - branches[0].lock_cycle) % 2 != 0)
-      impulse_cycle++;
-    elem_data_plan[impulse_cycle] = 512'(16'h6440) << (16 * impulse_element);
-    core_wait_until(impulse_cycle + 2 * config_delay[impulse_element] + 80);
-    impulse_tile = tile_of_element(impulse_element);
-    arrival = -1;
-    for (longint c = impulse_cycle; c < impulse_cycle + 2 * config_delay[impulse_element] + 40; c++) begin
-      bit [319:0] difference;
-      for (int s = 0; s < SLOTS; s++)
-        difference[40 * s +: 40] = {output_history[(c + latency) % HISTORY][40 * s + 20 +: 20] - input_history[c % HISTORY][40 * s + 20 +: 20],
-                                    output_history[(c + latency) % HISTORY][40 * s +: 20] - input_history[c % HISTORY][40 * s +: 20]};
-      if ((c - branches[0].lock_cycle) % 2 == 1 && difference[40 * (impulse_beam - 8) +: 40] != 0) begin
-        arrival = c;
-        break;
-      end
-    end
-    if (arrival < 0) begin
-      fail("the element impulse never reached its beam");
-    end else begin
-      // Tile k adds a word 17 - 2k cycles before it leaves, from N = m + k - 5 and the latency formula
-      longint adder_cycle = arrival + latency - (BSUM_LATENCY - 3 - 2 * impulse_tile);
-      $display("FIGURE elem_latency_cycles %0d", adder_cycle - impulse_cycle - 2 * config_delay[impulse_element]);
-    end
-    elem_kind = ELEM_RANDOM;
+    measure_elem_latency(latency, elem_latency);
+    $display("FIGURE elem_latency_cycles %0d", elem_latency);
+    if (elem_latency < 0 || elem_latency > ELEM_LATENCY_LIMIT)
+      fail($sformatf("element latency %0d cycles over the delay, limit %0d", elem_latency, ELEM_LATENCY_LIMIT));
     core_wait(200);
   endtask
 
+  // Core resets alone in mid-traffic, with a request and stream words in the first accepted cycle
   task automatic test_core_reset();
     longint first_low;
     longint first_accepted;
 
     power_up();
     start_traffic();
-    random_config(D_MIN, 60);
-    ring_load(1);
-    request_and_settle(600);
+    stimulus.draw(D_MIN, 60);
+    load_config();
+    switch_and_settle(300);
 
-    // A request and words in the last accepted cycle, then a request in the first accepted cycle
+    // A request in the last cycle before the reset acts is dropped; one in
+    // the first accepted cycle, before the streams lock the phase, is refused
+    step("core reset, request in the first accepted cycle before the lock");
+    elem_enable = 0;
+    bsum_enable = 0;
     first_low = core_cycle + 10;
-    rst_plan[first_low] = 0;
-    rst_plan[first_low + 3] = 1;
+    first_accepted = core_reset_at(first_low, 3);
     request_at(first_low + RESET_DELAY - 1);
-    first_accepted = first_low + 3 + RESET_DELAY;
     request_at(first_accepted);
-    core_wait_until(first_accepted + 800);
+    expect_decision(first_accepted, REFUSE, "request before the lock after a core reset");
+    core_wait_until(first_accepted + LOCK_GAP - 1);
+    elem_enable = 1;
+    bsum_enable = 1;
+    switch_and_settle(300);
 
-    // The shortest reset, with the request again in the first accepted cycle
+    // The shortest reset, with beam_switch held high through it: no request
+    // until its next rising edge. The chip locks on bsum_in_valid alone.
+    step("shortest core reset, beam_switch held high through it");
+    bsum_enable = 0;
+    elem_enable = 0;
     first_low = core_cycle + 10;
-    rst_plan[first_low] = 0;
-    rst_plan[first_low + 2] = 1;
-    first_accepted = first_low + 2 + RESET_DELAY;
-    request_at(first_accepted);
-    core_wait_until(first_accepted + 600);
-
-    // A request high through the reset has no rising edge in the first accepted cycle
-    first_low = core_cycle + 10;
-    rst_plan[first_low] = 0;
-    rst_plan[first_low + 4] = 1;
-    first_accepted = first_low + 4 + RESET_DELAY;
+    first_accepted = core_reset_at(first_low, 2);
     for (longint c = first_low + 1; c <= first_accepted + 2; c++)
       request_at(c);
-    request_at(first_accepted + 40);
-    core_wait_until(first_accepted + 600);
+    core_wait_until(first_accepted + LOCK_GAP - 1);
+    bsum_enable = 1;
+    core_wait(30);
+    elem_enable = 1;
+    switch_and_settle(0, ACCEPT, "first rising edge after a core reset");
+    foreach (branches[n])
+      if (branches[n].decision_of(first_accepted) >= 0)
+        fail("bench: beam_switch held through a core reset counted as a request");
+    core_wait(300);
 
-    // Read the statuses back while loading new contents, then use them
-    random_config(D_MIN, 80);
-    ring_load(1);
-    request_and_settle(600);
+    step("statuses read back");
+    stimulus.draw(D_MIN, 80);
+    load_config();
+    switch_and_settle(300);
+
+    step("core reset, stream words and a request in the first accepted cycle");
+    first_low = core_cycle + 10;
+    first_accepted = core_reset_at(first_low, 3);
+    request_at(first_accepted);
+    expect_decision(first_accepted, ACCEPT, "request in the lock cycle right after a core reset");
+    core_wait_until(first_accepted + 400);
+
+    step("shortest core reset, stream words and a request in the first accepted cycle");
+    first_low = core_cycle + 10;
+    first_accepted = core_reset_at(first_low, 2);
+    request_at(first_accepted);
+    expect_decision(first_accepted, ACCEPT, "request in the lock cycle right after the shortest core reset");
+    core_wait_until(first_accepted + 400);
   endtask
 
+  // A ring reset in the middle of a load with ring_en held high (S3), and a ring reset alone
   task automatic test_ring_reset();
     ring_vector_t vector;
-    int sent;
+    int sent = RING_BITS / 3;
 
     power_up();
     start_traffic();
-    random_config(D_MIN, 60);
-    ring_load(1);
-    request_and_settle(300);
+    stimulus.draw(D_MIN, 60);
+    load_config();
+    switch_and_settle(300);
 
-    // Ring reset in the middle of a load, ring_en held high across its end
-    random_config(D_MIN, 60);
-    vector = config_vector();
-    queue_burst(vector);
-    ring_half_request = FAST_RING_PERIOD / 2;
-    while (ring_queue.size() > RING_BITS - 1000)
-      @(ring_done);
-    ring_half_request = RING_PERIOD / 2;
-    ring_wait(2);
-    ring_rst_drive = 0;
-    ring_wait(4);
-    ring_rst_drive = 1;
-    ring_wait(RESET_DELAY + 6);
-    sent = RING_BITS - ring_queue.size();
-    ring_queue.delete();
-    ring_queue.push_back(2'b00);
-    ring_wait(20);
+    // ring_en stays high across the reset and into the first accepted cycles, so it is ignored there
+    step("ring reset in the middle of a load, ring_en held high");
+    stimulus.draw(D_MIN, 60);
+    vector = stimulus.image();
+    ring.burst(vector, 0, sent);
+    ring.hold(3, 1, 1);
+    ring.hold(RESET_DELAY + 4, 0, 1);
+    ring.idle(1);
+    ring.burst(vector, sent, RING_BITS - sent);
+    wait_ring_idle();
+    switch_and_settle(200, REFUSE, "switch after a load broken by a ring reset");
 
-    // The rest of the load leaves the ring not loaded
-    for (int n = sent; n < RING_BITS; n++)
-      ring_queue.push_back({1'b1, vector[RING_BITS - 1 - n]});
-    run_burst(1);
-    request_and_settle(200);
+    step("ring reset alone, ring_en high in the first accepted cycle");
+    core_wait(50);
+    ring.hold(3, 1, 0);
+    ring.hold(RESET_DELAY, 0, 0);
+    ring.hold(2, 0, 1);
+    ring.idle(2);
+    wait_ring_idle();
+    switch_and_settle(200, REFUSE, "switch after a ring reset, before a new load");
 
-    // A full load makes it accepted again
-    ring_load(1);
-    request_and_settle(300);
+    step("complete load after the ring reset");
+    stimulus.draw(D_MIN, 60);
+    load_config();
+    switch_and_settle(300, ACCEPT, "switch after a complete load following a ring reset");
 
-    // Ring reset while idle: the datapath carries on, and the ring must be loaded again
-    ring_rst_drive = 0;
-    ring_wait(3);
-    ring_rst_drive = 1;
-    ring_wait(20);
-    request_and_settle(200);
-    random_config(D_MIN, 60);
-    ring_load(1);
-    request_and_settle(300);
+    step("statuses read back");
+    stimulus.draw(D_MIN, 60);
+    load_config();
+    switch_and_settle(300);
   endtask
 
-  // Requests every two cycles from the start offset to +50 ns around a ring edge time
-  function automatic void request_train(real t_edge, int start);
-    for (int offset = start; offset <= 50; offset += 2) begin
-      longint c = cycle_near(t_edge + offset * core_period);
-      if (c > core_cycle + 1)
-        request_at(c);
-    end
+  function automatic string outcome_text(longint c);
+    int outcome = branches[0].decision_of(c);
+    foreach (branches[n])
+      if (branches[n].decision_of(c) != outcome)
+        return "open";
+    return outcome < 0 ? "not decided" : outcome ? "accepted" : "refused";
   endfunction
 
-  task automatic test_switch_ring();
-    int rise_start[4] = '{-50, -49, -4, -3};
-    int fall_start[4] = '{-50, -49, -50, -49};
+  // Requests swept cycle by cycle across the start and the end of ring loads (R1, S1)
+  task automatic test_switch_sweep();
+    localparam int TRIALS = 12;
 
     power_up();
     start_traffic();
-    random_config(D_MIN + 1, 40);
-    ring_load(1);
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
 
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int idle = 8;
+      int rise_offset = trial - TRIALS / 2;
+      int fall_offset = TRIALS / 2 - 1 - trial;
       real t_rise;
       real t_fall;
-      int idle = 8;
+      longint rise_request;
+      longint fall_request;
+      longint c;
 
       // Defaults active, so that an accepted request shows in the data
       core_reset_and_settle();
-      random_config(D_MIN + 1, 40);
+      stimulus.draw(D_MIN + 1, 40);
 
+      // One request near the rise of the early flag, which follows the first ring_en sample
       @(ring_done);
-      for (int n = 0; n < idle; n++)
-        ring_queue.push_back(2'b00);
-      queue_burst(config_vector());
-      t_rise = ring_edge_ahead(idle + 1);
-      request_train(t_rise, rise_start[trial]);
+      ring.idle(idle);
+      ring.burst(stimulus.image());
+      t_rise = ring_edge_ahead(idle);
+      rise_request = cycle_near(t_rise + rise_offset * core_period);
+      request_at(rise_request);
 
-      while (ring_queue.size() > RING_BITS - 12)
-        @(ring_done);
-      ring_half_request = FAST_RING_PERIOD / 2;
-      while (ring_queue.size() > 30)
-        @(ring_done);
-      ring_half_request = RING_PERIOD / 2;
+      // Refused requests during the burst
+      c = cycle_near(ring_edge_ahead(idle + SLOW_BITS));
+      for (int n = 0; n < 4; n++)
+        request_at(c + 40 * n);
 
-      // The early flag falls six edges after the last bit is sampled
-      t_fall = ring_edge_ahead(ring_queue.size() + 6);
-      request_train(t_fall, fall_start[trial]);
+      // Refused requests up to the end of the load, then one request near the
+      // fall of the early flag, six edges after the last ring_en sample
+      while (ring.entries.size() > 3 * SLOW_BITS)
+        @(ring_done);
+      t_fall = ring_edge_ahead(ring.last_enabled() + 6);
+      for (int offset = -40; offset < -8; offset += 4)
+        request_at(cycle_near(t_fall + offset * core_period));
+      fall_request = cycle_near(t_fall + fall_offset * core_period);
+      request_at(fall_request);
+      request_at(fall_request + 40);
       wait_ring_idle();
       core_wait(300);
+      step($sformatf("trial %0d: request %0d cycles from the early flag's rise %s, %0d cycles from its fall %s",
+                     trial, rise_offset, outcome_text(rise_request), fall_offset, outcome_text(fall_request)));
+
+      // Outside the synchronizer's margin the outcome is fixed
+      if (rise_offset < -SYNC_MARGIN)
+        check_decision(rise_request, ACCEPT, "request well before a burst");
+      if (rise_offset > SYNC_MARGIN)
+        check_decision(rise_request, REFUSE, "request after a burst began");
+      if (fall_offset < -SYNC_MARGIN)
+        check_decision(fall_request, REFUSE, "request before the end of a load");
+      if (fall_offset > SYNC_MARGIN)
+        check_decision(fall_request, ACCEPT, "request after the end of a load");
+      check_decision(fall_request + 40, ACCEPT, "request well after the end of a load");
     end
 
-    // Statuses of the last trial, read back after a quiet time
-    core_wait(300);
-    random_config(D_MIN + 1, 40);
-    ring_load(1);
-    request_and_settle(300);
+    step("statuses of the last trial read back");
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
+    switch_and_settle(300);
   endtask
 
-  task automatic test_delay_limits();
-    int limits[32] = '{D_MIN, D_MAX, D_MIN - 1, D_MAX + 1, 0, 511, 2, 261, 1, 300, 400, 5, 258, 256, 257, 100,
-                       3, 262, 320, 480, 255, 6, 7, 8, 9, 250, 251, 252, 253, 254, 128, 64};
+  // Requests against core and ring resets, and the request spacing (R1)
+  task automatic test_switch_reset();
+    longint c;
+    int offsets[10] = '{0, 2, 5, 9, 13, 17, 21, 25, 28, 31};
+
     power_up();
     start_traffic();
-    random_config(D_MIN, D_MAX);
-    for (int e = 0; e < ELEMENTS; e++)
-      config_delay[e] = limits[e];
-    ring_load(1);
-    request_and_settle(2 * (D_MAX + 40));
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
 
-    // Values that clamp to the active delay do not blank; the others move by bigger steps
-    for (int e = 0; e < ELEMENTS; e++) begin
-      int active = clamp_delay(limits[e]);
-      if (active == D_MAX)
-        config_delay[e] = (e % 2) ? 511 : D_MAX + 1 + e;
-      else if (active == D_MIN)
-        config_delay[e] = e % 4;
-      else
-        config_delay[e] = (limits[e] + 97) % 512;
+    step("requests 20, 31 and 32 cycles after an accepted one");
+    core_reset_and_settle();
+    c = core_cycle + 4;
+    request_at(c);
+    request_at(c + 20);
+    request_at(c + 31);
+    expect_decision(c + 31, REFUSE, "request 31 cycles after an accepted one");
+    core_wait_until(c + 200);
+    c = core_cycle + 4;
+    request_at(c);
+    request_at(c + 32);
+    expect_decision(c + 32, ACCEPT, "request 32 cycles after an accepted one");
+    core_wait_until(c + 200);
+
+    // A second switch to the same contents changes no data, so the toggles
+    // are read back before a core reset clears them
+    step("statuses read back");
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
+    switch_and_settle(200);
+
+    // A core reset that acts at each point of an accepted swap
+    foreach (offsets[n]) begin
+      step($sformatf("core reset acting %0d cycles after an accepted request", offsets[n]));
+      core_reset_and_settle();
+      c = core_cycle + 10;
+      request_at(c);
+      hold_streams(core_reset_at(c + offsets[n] - RESET_DELAY, 2));
+      core_wait_until(c + 150);
     end
-    ring_load(1);
-    request_and_settle(2 * (D_MAX + 40));
+
+    step("ring reset acting during an accepted swap");
+    core_reset_and_settle();
+    @(ring_done);
+    ring.hold(2, 1, 0);
+    ring.idle(4);
+    c = cycle_near(ring_edge_ahead(RESET_DELAY)) - 10;
+    request_at(c);
+    expect_decision(c, ACCEPT, "request just before a ring reset acts");
+    wait_ring_idle();
+    core_wait(200);
+    switch_and_settle(100, REFUSE, "switch after a ring reset, before a new load");
+
+    step("statuses read back");
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
+    switch_and_settle(300);
   endtask
 
-  // Every (old mod 4, new mod 4, switch sample mod 4) with old != new, up and down
+  // A switch soon after a core reset, to large delays, reads no history from before the lock (S2)
+  task automatic test_stale_history();
+    longint first_accepted;
+
+    power_up();
+    start_traffic();
+    stimulus.draw(200, D_MAX);
+    for (int e = 0; e < ELEMENTS; e += 5)
+      stimulus.delay[e] = D_MIN + e;
+    load_config();
+    switch_and_settle(2 * (D_MAX + 40));
+
+    step("switch a few samples after the lock that follows a core reset");
+    quiet_core_reset(3, first_accepted);
+    request_at(core_cycle + 8);
+    expect_decision(core_cycle + 8, ACCEPT, "switch soon after a core reset");
+    core_wait(2 * (D_MAX + 40));
+
+    step("switch in the lock cycle after the shortest core reset");
+    quiet_core_reset(2, first_accepted);
+    request_at(core_cycle);
+    expect_decision(core_cycle, ACCEPT, "switch in the lock cycle");
+    core_wait(2 * (D_MAX + 40));
+
+    step("lock long after a core reset, by elem_valid alone, with a switch in the lock cycle");
+    elem_enable = 0;
+    bsum_enable = 0;
+    first_accepted = core_reset_at(core_cycle + 10, 3);
+    core_wait_until(first_accepted + 100);
+    request_at(core_cycle + 3);
+    elem_valid_plan[core_cycle + 3] = 1;
+    core_wait(10);
+    elem_enable = 1;
+    bsum_enable = 1;
+    core_wait(2 * (D_MAX + 40));
+
+    step("statuses read back");
+    stimulus.draw(D_MIN, 60);
+    load_config();
+    switch_and_settle(300);
+  endtask
+
+  // Loads marked by ring_en, read back whole through ring_out, with pauses (S4)
+  task automatic test_ring_readback();
+    ring_vector_t vector;
+    int pauses[$];
+    longint c;
+
+    power_up();
+    start_traffic();
+    stimulus.draw(D_MIN, 100, 25);
+    load_config();
+    switch_and_settle(300);
+
+    step("paused burst");
+    stimulus.draw(D_MIN, 100, 25);
+    vector = stimulus.image();
+    pauses = '{1, 700, 1500, 1501, 2000, 2002, 2004, 2006, RING_BITS - 1};
+    ring.pause_at = pauses;
+    ring.pause_length = 1;
+    ring.burst(vector, 0, RING_BITS / 2);
+    ring.idle(60);
+    while (ring.entries.size() > 30)
+      @(ring_done);
+    c = core_cycle + 2;
+    request_at(c);
+    expect_decision(c, REFUSE, "switch during a paused burst");
+    ring.pause_length = 3;
+    ring.burst(vector, RING_BITS / 2, RING_BITS - RING_BITS / 2);
+    ring.pause_at.delete();
+    wait_ring_idle();
+    switch_and_settle(300);
+
+    // Two images in one burst: the first leaves at ring_out during the second
+    step("burst of two images");
+    stimulus.draw(D_MIN, 100, 25);
+    ring.burst(stimulus.image());
+    stimulus.draw(D_MIN, 100, 25);
+    load_config();
+    switch_and_settle(300);
+
+    stimulus.draw(D_MIN, 100);
+    load_config();
+    switch_and_settle(300);
+  endtask
+
+  // First request cycle from c on whose switch sample S has the given phase
+  function automatic longint aim_request(longint c, int phase);
+    while ((c + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2 % 4 != phase)
+      c++;
+    return c;
+  endfunction
+
+  // Coarse-delay changes over every old phase, new phase and switch phase (S5, R6)
   task automatic test_delay_jumps();
-    bit covered[4][4][4][2];
-    int remaining;
     int swaps = 0;
 
     power_up();
     start_traffic();
-    random_config(20, 200);
-    ring_load(1);
-    request_and_settle(2 * (D_MAX + 40));
+    stimulus.draw(20, 200);
+    load_config();
+    switch_and_settle(2 * (D_MAX + 20));
 
-    remaining = 4 * 3 * 4 * 2;
-    while (remaining > 0 && swaps < 8) begin
-      int phase_base;
-      longint c_request;
-      longint first_sample;
+    while (stimulus.jumps_left() > 0 && swaps < 8) begin
+      int phase = swaps % 4;
+      longint c;
 
-      // Aim the request so that the switch sample S has the wanted phase
-      c_request = core_cycle + 30;
-      first_sample = (c_request + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2;
-      while (first_sample % 4 != swaps % 4) begin
-        c_request += 2;
-        first_sample = (c_request + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2;
-      end
-
-      for (int e = 0; e < ELEMENTS; e++) begin
-        int old_delay = branches[0].active_delay(e);
-        int old_phase = old_delay % 4;
-        int switch_phase = int'((first_sample + tile_of_element(e) - 5) % 4);
-        int new_phase = -1;
-        int up = 0;
-        int candidate;
-        for (int d = 1; d < 4 && new_phase < 0; d++)
-          for (int direction = 0; direction < 2 && new_phase < 0; direction++) begin
-            int phase = (old_phase + d) % 4;
-            if (!covered[old_phase][phase][switch_phase][direction]) begin
-              new_phase = phase;
-              up = direction;
-            end
-          end
-        if (new_phase < 0) begin
-          new_phase = (old_phase + 1 + $urandom_range(2)) % 4;
-          up = $urandom_range(1);
-        end
-        begin
-          int step_up = (new_phase - old_phase + 4) % 4;
-          int step_down = (old_phase - new_phase + 4) % 4;
-          if (up && old_delay + step_up > D_MAX)
-            up = 0;
-          if (!up && old_delay - step_down < D_MIN)
-            up = 1;
-          if (up)
-            candidate = old_delay + step_up + 4 * $urandom_range((D_MAX - old_delay - step_up) / 4);
-          else
-            candidate = old_delay - step_down - 4 * $urandom_range((old_delay - step_down - D_MIN) / 4);
-        end
-        if (!covered[old_phase][new_phase][switch_phase][up]) begin
-          covered[old_phase][new_phase][switch_phase][up] = 1;
-          remaining--;
-        end
-        config_delay[e] = candidate;
-      end
-      for (int k = 0; k < TILES; k++)
-        for (int i = 0; i < TILE_ELEMENTS; i++)
-          for (int b = 0; b < BEAMS; b++)
-            config_tap[k][i][b] = $urandom_range(TAPS - 1);
-      ring_load(1);
-
-      c_request = core_cycle + 30;
-      first_sample = (c_request + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2;
-      while (first_sample % 4 != swaps % 4) begin
-        c_request += 2;
-        first_sample = (c_request + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2;
-      end
-      request_at(c_request);
-      core_wait_until(c_request + 200);
+      stimulus.plan_jumps(branches[0], phase);
+      stimulus.draw_taps();
+      load_config();
+      c = aim_request(core_cycle + 4, phase);
+      stimulus.mark_jumps(branches[0], phase);
+      request_at(c);
+      expect_decision(c, ACCEPT, "coarse-delay change");
+      core_wait_until(c + 2 * (D_MAX + 20));
       swaps++;
     end
-    $display("delay jumps: %0d swaps, %0d of 96 cases left", swaps, remaining);
-    if (remaining > 0)
-      fail($sformatf("bench: %0d delay jump cases not covered", remaining));
-    core_wait(2 * (D_MAX + 20));
+    $display("delay jumps: %0d switches, %0d of 64 cases left", swaps, stimulus.jumps_left());
+    if (stimulus.jumps_left() > 0)
+      fail($sformatf("bench: %0d coarse-delay change cases not covered", stimulus.jumps_left()));
   endtask
 
-  task automatic test_reset_history();
-    longint first_low;
-
+  // Coarse delays at the limits and beyond them, clamped (R9)
+  task automatic test_delay_limits();
+    int limits[ELEMENTS] = '{D_MIN, D_MAX, D_MIN - 1, D_MAX + 1, 0, 511, 2, D_MAX + 2, 1, 300, 400, D_MIN + 1,
+                             D_MAX - 1, 256, 257, 100, 3, D_MAX + 3, 320, 480, 255, 6, 7, 8, 9, 250, 251, 252,
+                             253, 254, 128, 64};
     power_up();
     start_traffic();
-    random_config(200, D_MAX);
-    for (int e = 0; e < ELEMENTS; e += 5)
-      config_delay[e] = D_MIN + e;
-    ring_load(1);
-    request_and_settle(2 * (D_MAX + 40));
+    stimulus.draw(D_MIN, D_MAX);
+    foreach (limits[e])
+      stimulus.delay[e] = limits[e];
+    load_config();
+    switch_and_settle(2 * (D_MAX + 40));
 
-    // Switch a few samples after the new lock: old history must read as zero
-    core_reset_pulse(3, first_low);
-    request_at(core_cycle + 10);
-    core_wait(2 * (D_MAX + 40));
-
-    // Switch in the lock cycle itself
-    first_low = core_cycle + 10;
-    rst_plan[first_low] = 0;
-    rst_plan[first_low + 2] = 1;
-    request_at(first_low + 2 + RESET_DELAY);
-    core_wait_until(first_low + 2 * (D_MAX + 40));
+    // Values that clamp to the active delay do not blank; the others move by larger steps
+    step("second switch from the limits");
+    foreach (limits[e]) begin
+      int active = clamp_delay(limits[e]);
+      if (active == D_MAX)
+        stimulus.delay[e] = (e % 2) ? 511 : D_MAX + 1 + e;
+      else if (active == D_MIN)
+        stimulus.delay[e] = e % D_MIN;
+      else
+        stimulus.delay[e] = (limits[e] + 97) % 512;
+    end
+    load_config();
+    switch_and_settle(2 * (D_MAX + 40));
   endtask
 
-  task automatic test_stream_gaps();
-    power_up();
-    random_config(D_MIN, 40);
-    ring_load(1);
+  // Gaps in both streams, elem_valid on the odd cycle, and the lock on either valid
+  task automatic test_stream_phase();
+    longint first_accepted;
 
-    // Lock by bsum_in_valid alone
+    power_up();
+    stimulus.draw(D_MIN, 40);
+    load_config();
+
+    step("lock by bsum_in_valid alone, then gaps in both streams");
     bsum_enable = 1;
     core_wait(30);
     elem_enable = 1;
@@ -873,143 +1181,94 @@ module cuanza_ttd_tb;
     bsum_gap_percent = 20;
     core_wait(50);
 
-    // Elements on odd cycles are dropped and flagged
+    step("elem_valid on odd cycles");
     for (int n = 0; n < 3; n++) begin
       longint c = core_cycle + 5;
-      if ((c - branches[0].lock_cycle) % 2 == 0)
+      if (even_cycle(c))
         c++;
       elem_valid_plan[c] = 1;
       core_wait(40);
     end
-    request_and_settle(1000);
+    switch_and_settle(800);
 
-    random_config(D_MIN, 40);
-    ring_load(1);
-    request_and_settle(600);
+    step("statuses read back");
+    stimulus.draw(D_MIN, 40);
+    load_config();
+    switch_and_settle(400);
+
+    step("lock by elem_valid alone, odd-cycle sample right after it");
+    bsum_enable = 0;
+    elem_enable = 0;
+    first_accepted = core_reset_at(core_cycle + 10, 3);
+    core_wait_until(first_accepted + 20);
+    elem_valid_plan[core_cycle + 3] = 1;
+    elem_valid_plan[core_cycle + 4] = 1;
+    core_wait(10);
+    elem_enable = 1;
+    bsum_enable = 1;
+    core_wait(100);
+    elem_valid_plan[core_cycle + (even_cycle(core_cycle + 4) ? 5 : 4)] = 1;
+    switch_and_settle(600);
+
+    step("statuses read back");
+    stimulus.draw(D_MIN, 40);
+    load_config();
+    switch_and_settle(400);
   endtask
 
+  // Full-scale input on the fractional phases, and beam sums at the wrap
   task automatic test_saturation();
     power_up();
     elem_kind = ELEM_FULL_SCALE;
     bsum_kind = BSUM_WRAP;
     start_traffic();
-    random_config(D_MIN, 30);
-    for (int k = 0; k < TILES; k++)
-      for (int i = 0; i < TILE_ELEMENTS; i++)
-        for (int b = 0; b < BEAMS; b++)
-          config_tap[k][i][b] = 4 * $urandom_range(3) + 1 + $urandom_range(2);
-    ring_load(1);
-    request_and_settle(1500);
-  endtask
+    stimulus.draw(D_MIN, 30);
+    stimulus.draw_fractional();
+    load_config();
+    switch_and_settle(1200);
 
-  task automatic test_ring_map();
-    ring_vector_t vector;
-
-    power_up();
-    start_traffic();
-
-    // ring_en and ring_in start together in the first cycle of each burst
-    random_config(D_MIN, 100);
-    ring_load(1);
-    request_and_settle(400);
-
-    // Read everything back while writing, with pauses and single idle cycles
-    random_config(D_MIN, 100);
-    vector = config_vector();
-    for (int n = 0; n < RING_BITS; n++) begin
-      if (n == 700)
-        ring_queue.push_back(2'b00);
-      if (n == 1500) begin
-        ring_queue.push_back(2'b01);
-        ring_queue.push_back(2'b00);
-      end
-      if (n >= 2000 && n < 2040 && n % 2 == 0)
-        ring_queue.push_back(2'b00);
-      ring_queue.push_back({1'b1, vector[RING_BITS - 1 - n]});
-    end
-    run_burst(1);
-    request_and_settle(400);
-
-    random_config(D_MIN, 100);
-    ring_load(1);
-    request_and_settle(400);
-  endtask
-
-  task automatic test_swap_resets();
-    longint c;
-    longint first_low;
-
-    power_up();
-    start_traffic();
-    random_config(D_MIN + 1, 40);
-    ring_load(1);
-
-    // Two requests less than 32 cycles apart, and the first one 32 cycles after
-    core_reset_and_settle();
-    c = core_cycle + 4;
-    request_at(c);
-    request_at(c + 20);
-    request_at(c + 31);
-    core_wait_until(c + 200);
-    core_reset_and_settle();
-    c = core_cycle + 4;
-    request_at(c);
-    request_at(c + 32);
-    core_wait_until(c + 200);
-
-    // A core reset that acts in the middle of an accepted swap
-    core_reset_and_settle();
-    c = core_cycle + 4;
-    request_at(c);
-    rst_plan[c + 4] = 0;
-    rst_plan[c + 7] = 1;
-    core_wait_until(c + 300);
-    c = core_cycle + 4;
-    request_at(c);
-    rst_plan[c + 16] = 0;
-    rst_plan[c + 18] = 1;
-    core_wait_until(c + 300);
-
-    // A ring reset during an accepted swap: the swap completes
-    core_reset_and_settle();
-    c = core_cycle + 4;
-    request_at(c);
-    core_wait_until(c + 5);
-    ring_rst_drive = 0;
-    ring_wait(3);
-    ring_rst_drive = 1;
-    ring_wait(20);
-    core_wait(200);
-
-    // Statuses read back, then a last switch
-    random_config(D_MIN + 1, 40);
-    ring_load(1);
-    request_and_settle(300);
+    step("new delays, previous image read back");
+    stimulus.draw(D_MIN, 30);
+    stimulus.draw_fractional();
+    load_config();
+    switch_and_settle(600);
   endtask
 
   // ----------------------------------------------------------------------
   // Main
 
+  function automatic int name_seed(string name);
+    int seed = 17;
+    for (int n = 0; n < name.len(); n++)
+      seed = seed * 31 + int'(name[n]);
+    return seed;
+  endfunction
+
   initial begin
     int seed;
-    real watchdog_us = 2000.0;
     chip_reference first;
 
     if ($value$plusargs("test=%s", test_name))
       ;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_seed(test_name);
+    void'($urandom(seed));
     first = new();
     first.core_period = core_period;
     branches.push_back(first);
+
+    // The model's sizes follow the design's own package
+    if (WINDOW_DEPTH != cuanza_pkg::WINDOW_DEPTH || RING_BITS != cuanza_pkg::RING_LENGTH)
+      fail($sformatf("bench: model window depth %0d and ring length %0d, design %0d and %0d", WINDOW_DEPTH,
+                     RING_BITS, cuanza_pkg::WINDOW_DEPTH, cuanza_pkg::RING_LENGTH));
 
     fork
       run_core_clock();
       run_ring_clock();
       begin
-        #(watchdog_us * 1000.0);
+        #(WATCHDOG_NS);
         $display("BENCH FAIL %s: watchdog at %0.1f us", test_name, $realtime / 1000.0);
         $fatal(1, "watchdog");
       end
@@ -1019,19 +1278,23 @@ module cuanza_ttd_tb;
       "workload": test_workload();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
-      "switch_ring": test_switch_ring();
-      "delay_limits": test_delay_limits();
+      "switch_sweep": test_switch_sweep();
+      "switch_reset": test_switch_reset();
+      "stale_history": test_stale_history();
+      "ring_readback": test_ring_readback();
       "delay_jumps": test_delay_jumps();
-      "reset_history": test_reset_history();
-      "stream_gaps": test_stream_gaps();
+      "delay_limits": test_delay_limits();
+      "stream_phase": test_stream_phase();
       "saturation": test_saturation();
-      "ring_map": test_ring_map();
-      "swap_resets": test_swap_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%s: %0d cycles, %0d words checked, %0d valid", test_name, core_cycle, words_checked,
-             valid_words_checked);
+    $display("%s: %0d cycles, %0d words checked (%0d valid), %0d ring_out bits checked, %0d decisions checked",
+             test_name, core_cycle, words_checked, valid_words_checked, ring_bits_checked, decisions_checked);
+    if (words_checked < 1000 || valid_words_checked < 500)
+      fail("bench: too few beam-sum words checked");
+    if (ring_bits_checked < min_ring_bits)
+      fail("bench: too few ring_out bits checked");
     if (failures > 0)
       $fatal(1, "BENCH FAIL %s: %0d mismatches", test_name, failures);
     $display("BENCH PASS");
