@@ -5,7 +5,10 @@ The plan was checked against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R12 are the faults found then,
 and rows S1 to S5 the faults found in a second pass over the fixed plan. Each
 fix is described as it is now built and specified in the Cuanza-TTD interface
-specification. None of the tests or runs has been run yet.
+specification. A status of "passes" means that the named test or check passed
+in sign-off's bench check of both levels or in the placement runs of both
+levels recorded under ``runs/``; "to run" means that it does not exist yet or
+needs a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,7 @@ specification. None of the tests or runs has been run yet.
        it. A core reset sets every active matrix and delay in one cycle, and
        a ring reset keeps the shadows.
      - switch_sweep, switch_reset
-     - to run
+     - passes
    * - R2
      - With one extra stage at the output end only, the beam-sum latency was
        19 cycles, which sends beams 0-7 out on odd cycles.
@@ -37,7 +40,7 @@ specification. None of the tests or runs has been run yet.
      - One transit stage at each end, so the latency is 20 and even. No other
        stage is allowed on the cascade.
      - ``bsum_latency_cycles`` printed by every run and equal to 20
-     - to run
+     - passes
    * - R3
      - Port delays counted from an ideal clock at the pin made a ``bsum_out``
        register launched at 595 ps about 140 ps late, and the element inputs
@@ -47,7 +50,7 @@ specification. None of the tests or runs has been run yet.
        (``at_mean_arrival``), and the pin registers sit within sign-off's
        window around that mean.
      - sign-off port budgets and clock checks at the top, flat timing
-     - to run
+     - to run (routed top)
    * - R4
      - After a core reset alone, old history, windows and matrices went into
        valid sums for up to about 250 samples. At power-up an unwritten SRAM
@@ -58,7 +61,7 @@ specification. None of the tests or runs has been run yet.
        and delays reset to a default. A sweep of zero writes was rejected,
        since it costs 256 cycles of reset and the windows still need clearing.
      - core_reset, the four-state reset simulation
-     - to run
+     - core_reset passes; the four-state reset simulation is to run
    * - R5
      - With aligned blocks all four elements of a feeder finished a block in
        one cycle, and the last one's write staging was overwritten before its
@@ -67,7 +70,7 @@ specification. None of the tests or runs has been run yet.
      - Element ``i`` starts its blocks ``i`` samples later, so one block
        completes in every sample period and is written in its even slot.
      - workload, the feeder's SRAM-access assertions
-     - to run
+     - passes
    * - R6
      - A jump of the coarse delay (101 to 150) needed blocks that neither
        staging block held, and the first samples after it belonged to neither
@@ -77,17 +80,17 @@ specification. None of the tests or runs has been run yet.
        (S5). A third staging block with prefetch was rejected, since it still
        left some cases wrong.
      - delay_jumps
-     - to run
+     - passes
    * - R7
      - Tile origins at 20, 136, 252 and 368 um put the columns at different
        offsets to the M3 and M5 tracks, a mirrored feed pin half a pitch off
        its partner, and M4 pins on the grid in one row only.
      - medium
      - Tile width, channels, margins and column step are multiples of
-       0.432 um and the row step of 0.192 um. M3 and M5 tracks start half a
+       0.432 um and the row step of the M4 pitch. M3 and M5 tracks start half a
        pitch from the origin at both levels.
-     - the aligned-pin check script, the CI floorplan check
-     - to run
+     - the channel check on the placed top (facing pins on one track), and again on the routed top
+     - passes on the placed top; to run on the routed top
    * - R8
      - With one fan-out stage, ``elem_valid`` reached the far feeders, about
        500 um away, a cycle after their samples, and live data was written as
@@ -95,7 +98,7 @@ specification. None of the tests or runs has been run yet.
      - low
      - Two lane stages, with ``elem_valid`` carried alongside the lanes.
      - workload, setup timing of the placed top
-     - to run
+     - passes
    * - R9
      - ``D_MAX`` taken as 256 samples less the staging gave about 244, while a
        block is overwritten only by the block 64 later.
@@ -103,13 +106,13 @@ specification. None of the tests or runs has been run yet.
      - ``D_MAX`` = 259, derived from the last read of a block before its
        overwrite. Values outside the range are clamped.
      - delay_limits
-     - to run
+     - passes
    * - R10
      - The floorplan counted 644 beam pins where the ports give 642.
      - low
      - The floorplan now has 642 beam pins.
-     - the pin-order check in CI
-     - to run
+     - the south pin order in the channel check, in CI
+     - passes
    * - R11
      - In shift ``ring_clk`` runs at 10 ns, so a 10 ns output delay on
        ``ring_out`` left -30 ps before clock-to-output and route.
@@ -118,7 +121,7 @@ specification. None of the tests or runs has been run yet.
        ``shift``.
      - sign-off port budgets and clock checks at the top, flat timing, in
        mode ``shift``
-     - to run
+     - to run (routed top)
    * - R12
      - Beams 0-7 reach each tile's adder one cycle off the chip's phase, so a
        tile that served beams 0-7 on the chip's even cycle added beam 8's taps
@@ -128,15 +131,15 @@ specification. None of the tests or runs has been run yet.
      - Each tile takes its half from the ``odd`` bit at its input, loads its
        window and matrix only between an odd and the next even word, and gets
        its feed in the matching phase.
-     - workload, the tile's window-stability assertion
-     - to run
+     - workload of both testbenches (distinct taps for beams b and b+8), the tile's window-stability assertion
+     - passes
    * - S1
      - A switch just after a ring load was accepted by the top but blocked in
        the tiles, because the late flag fell after the early flag.
      - high
      - The late flag falls one ``ring_clk`` cycle before the early flag.
      - switch_sweep
-     - to run
+     - passes
    * - S2
      - A switch soon after a core reset played stale or never-written history
        into valid beams.
@@ -144,7 +147,7 @@ specification. None of the tests or runs has been run yet.
      - The feeder outputs zero unless the source sample was written since the
        lock (``n - D >= 4``), which also holds after every delay change.
      - stale_history
-     - to run
+     - passes
    * - S3
      - A ring reset during a load ended with a displaced matrix that read as
        loaded.
@@ -152,7 +155,7 @@ specification. None of the tests or runs has been run yet.
      - ``ring_en`` is ignored after a ring reset until it is sampled low, and
        the ring reads as loaded only after a whole multiple of ``L`` shifts.
      - ring_reset
-     - to run
+     - passes
    * - S4
      - A controller that marks its data with ``ring_en`` lost the first bits
        of every load.
@@ -160,14 +163,14 @@ specification. None of the tests or runs has been run yet.
      - ``ring_en`` and ``ring_in`` are delayed together by four edges inside
        the chip, so each cycle with ``ring_en`` high shifts exactly one bit.
      - ring_readback
-     - to run
+     - passes
    * - S5
      - Blanking four samples after a coarse-delay change did not cover every
        jump, so wrong samples could follow the blanked ones.
      - medium
      - Eight blanked samples (two blocks).
      - delay_jumps
-     - to run
+     - passes
 
 The testbench also runs stream_phase (gaps in the streams and ``elem_valid`` on
 the wrong phase) and saturation (full-scale input on the fractional phases),

@@ -1,13 +1,13 @@
 Cuanza-TTD integration notes
 ============================
 
-Cuanza-TTD is hardened as one block, ``cuanza_ttd``, of about 485 um x 230 um
-(est.) in ASAP7. It sits north of the array I/O block, with every wide
+Cuanza-TTD is hardened as one block, ``cuanza_ttd``, of 487.080 um x
+231.660 um in ASAP7 (from the placed top; it may still change before routing). It sits north of the array I/O block, with every wide
 interface on its south edge and the clock, strobe, ring and scan pins on its
 west edge. The ports and their cycle rules are given in the Cuanza-TTD
 interface specification. This page lists what the chip must provide and what
-it can expect. Figures marked (est.) are estimates until layout, and no view
-below has been built yet.
+it can expect. Figures marked (est.) are estimates until layout, and no
+hand-off view below has been built from a routed layout yet.
 
 Power
 -----

@@ -13,10 +13,11 @@ levels, the tile ``ttd_tile`` placed eight times and the top ``cuanza_ttd``.
 
 What is seen at the ports and at the configuration ring, cycle by cycle, is
 fixed in the Cuanza-TTD interface specification, called the interface
-specification below. This page gives the structure behind it. No synthesis or
-layout has been run yet. Every size marked (est.) is an estimate until
-synthesis and layout, and so is every figure that rests on the SRAM's
-typical-only model.
+specification below. This page gives the structure behind it. Both levels
+have been synthesized and placed at full size, and the run records give the
+figures of those runs. Every size marked (est.) is still an estimate, and so
+is every figure that rests on the SRAM's typical-only model or on the tile's
+views from its placed layout.
 
 Numbers and formats
 -------------------
@@ -287,24 +288,25 @@ elements ``8c`` to ``8c+7``.
 ==================  ==============================  ==================================================
 item                size                            derivation
 ==================  ==============================  ==================================================
-tile area           7,692 um2 (est.)                25,000 cells x about 0.16 um2 / 0.52
-tile                108.000 um x 71.820 um (est.)   3:2 with the long side south, 250 x 0.432 um by 266 rows of 0.27 um, 51.6% at the estimate
+tile area           7,692 um2 (est.)                25,000 cells x about 0.16 um2 / 0.52, the plan
+tile                108.432 um x 73.200 um          3:2 with the long side south, 251 x 0.432 um by 263 rows of 0.27 um plus margins, 50.3% placed
 vertical channels   7.776 um                        at most 8 um, 18 x 0.432 um, for the cascade hop and the scan hop
-column step         115.776 um                      tile plus channel
-middle channel      7.860 um                        row step 79.680 um = 415 x 0.192 um, for the upper row's feed, ring, clocks and resets
-east margin         9.936 um (est.)                 the 328-net turn from tile 3 up to tile 4, about 640 vertical tracks on M3, M5 and M7
-west margin         19.872 um (est.)                ``bsum_in`` up to tile 0, tile 7's output down to the strip, and the west pins
-south strip         74.880 um (est.)                a 42 um macro row over a band of about 33 um for pin registers and the horizontal buses
-die                 about 485 um x 230 um (est.)    19.872 + 4 x 108 + 3 x 7.776 + 9.936, and 74.880 + 79.680 + 71.820 plus a 3.6 um north margin
+column step         116.208 um                      tile plus channel, 269 x 0.432 um
+middle channel      7.968 um                        row step 81.168 um, a multiple of the 0.048 um M4 pitch, for the upper row's feed, ring, clocks and resets
+east margin         10.020 um                       the 328-net turn from tile 3 up to tile 4, about 640 vertical tracks on M3, M5 and M7
+west margin         20.004 um                       ``bsum_in`` up to tile 0, tile 7's output down to the strip, and the west pins
+south strip         75.024 um                       a 42 um macro row over a band of about 33 um for pin registers and the horizontal buses
+die                 487.080 um x 231.660 um         20.004 + 4 x 108.432 + 3 x 7.776 + 10.020, and 75.024 + 2 x 73.200 + 7.968 plus a 2.268 um north margin
 ==================  ==============================  ==================================================
 
 The channels hold nets that join facing pins on one track, so the sizes are set
 on the routing grid. The vertical layers M3 and M5 have pitches of 36 nm and
 48 nm and the site is 54 nm wide, so tile width, channels, margins and column
 step are multiples of 0.432 um. Then every column has the same offset to the
-M3 and M5 tracks. The horizontal layers M4 and M6 have pitches of 48 nm and
-64 nm, so the row step is a multiple of 0.192 um and the cascade pins are on
-the grid in both rows. Under the MY mirror a pin at ``x`` moves to
+M3 and M5 tracks. The row step is a whole number of pitches of every
+horizontal layer that carries tile pins. Only M4 (48 nm) does, so the row
+step is a multiple of 0.048 um and the cascade pins are on the grid in both
+rows. Under the MY mirror a pin at ``x`` moves to
 ``W_tile - x``. The kit's tracks start a quarter pitch from the origin, which
 would put a mirrored pin half a pitch off its partner's track. Both levels
 therefore start their M3 and M5 tracks half a pitch from the origin, and the
