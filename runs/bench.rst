@@ -1,0 +1,90 @@
+Testbenches of both levels
+==========================
+
+Both testbenches were written from the interface specification and check
+every output word against the reference model. Sign-off's function group
+(``signoff run signoff/NAME.toml --only lock,design,bench``) builds each in
+Verilator and runs every entry of the design description. The figures below
+are from those runs on commit ``1504136``.
+
+Top
+---
+
+Sign-off bench check: 15 of 15 items pass, 89 s in all (build and runs),
+10.4 s of simulation. The simulator's four-state runs (``make sim-top``,
+every register starting unknown) pass all eleven in 50 s.
+
+==================  ===================================================================  ===========
+run                 what it checks                                                        covers
+==================  ===================================================================  ===========
+workload            distinct coarse and fine delays, distinct taps for beams b and b+8   R2, R5, R8, R12
+core_reset          requests around a core reset, the shortest reset, lock in the first  R4
+                    accepted cycle with a request and stream words
+ring_reset          ring reset in a load with ``ring_en`` held high, refusal until a      S3
+                    complete new load, ``ring_en`` in the first accepted cycle
+switch_sweep        one request per cycle offset from -6 to +5 around the early flag's   R1, S1
+                    rise and fall, 12 loads
+switch_reset        31 and 32 cycles between requests, core reset 0 to 31 cycles into a  R1
+                    swap, ring reset during a swap
+stale_history       switch to a delay of 200 to 259 soon after a core reset and in the   S2
+                    lock cycle
+ring_readback       every ``ring_out`` bit, paused bursts, two images in one burst        S4
+delay_jumps         all 64 combinations of old delay, new delay and switch time modulo   R6, S5
+                    four
+delay_limits        ``D_MIN``, ``D_MAX``, beyond them, clamping                            R9
+stream_phase        gaps in both streams, ``elem_valid`` on odd cycles, lock on either    
+                    valid
+saturation          full-scale input on the fractional phases, beam sums at the wrap
+==================  ===================================================================  ===========
+
+========================  ==========  ========
+figure                    required    measured
+========================  ==========  ========
+``pairs_per_cycle``       256         256
+``bsum_latency_cycles``   20          20
+``elem_latency_cycles``   at most 24  16
+========================  ==========  ========
+
+The first run of this bench failed in core_reset. After a core reset with the
+lock in the first accepted cycle, tiles 3 to 7 got their first feed samples
+on words that the reset had left even, dropped them and became ready two
+samples late: beam sample 6 showed 395c6/c5835 in slot 7 where the model
+gave 395b1/c582b, and tile 7's assertion that feeds come with odd words
+fired. The transit stage and the tiles now reset the odd bit to 1 (commit
+``de91f2b``), and the run passes.
+
+Tile
+----
+
+Sign-off bench check: 9 of 9 items pass (five runs). ``bsum_latency_cycles``
+is 2 in every run.
+
+==============  =====================================================================
+run             what it checks
+==============  =====================================================================
+workload        random feed and sums, a random matrix with distinct taps for beams b
+                and b+8 (R12), a second matrix under traffic, then every index on
+                every element and beam, past-window ones included
+swap_busy       swaps while ``ring_busy`` is high are not taken, one 5 ns after it
+                falls is, swaps on even or invalid words are not
+resets          each reset alone in traffic, an access in the first cycle after it
+ring_readback   whole segments in and out, paused bursts
+limits          saturation, rounding half up, sums wrapping up and down
+==============  =====================================================================
+
+Weaknesses
+----------
+
+- The top bench runs ``ring_clk`` at 1 ns in the middle of each burst to keep
+  the runs short. The first and last 12 bits of every burst and all idle time
+  run at 20.064 ns, so every change of a busy flag is seen at the real period.
+- A request within about three cycles of the early flag's change may go
+  either way; the model allows both outcomes within 4 ns of the change.
+- The element latency is measured from an impulse at ``bsum_out``, with the
+  adder's cycle taken from the specified pipeline, since the bench does not
+  look inside the design.
+- Verilator starts from zeros. Only the simulator's four-state runs
+  (``make sim-top``, ``make sim-tile``) show that unwritten SRAM words stay
+  out of the output.
+- The tile model leaves the status positions open in and just after a ring
+  reset, which the specification does not fix; one tile mutant there survives.
