@@ -75,9 +75,8 @@ include flow/sim.mk
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# RTL, bench and mutants of each level through sign-off's function group.
-# SIGNOFF_FUNCTION grows to lock,design,bench,mutants once both benches pass.
-SIGNOFF_FUNCTION ?= lock,design,bench
+# RTL, bench and mutants of each level through sign-off's function group
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 function-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/function/$* \
 	  > build/function-$*.log 2>&1; status=$$?; tail -n 40 build/function-$*.log; exit $$status
