@@ -70,6 +70,7 @@ include flow/tile/rules.mk
 include flow/top/rules.mk
 include flow/sim_tile.mk
 include flow/sim.mk
+include flow/reset.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -84,7 +85,7 @@ function-%: FORCE
 function: function-ttd_tile function-cuanza_ttd
 .PHONY: function
 
-CI_TARGETS := function $(CI_TARGETS)
+CI_TARGETS := function reset-check reset-check-fault $(CI_TARGETS)
 
 ci: $(CI_TARGETS)
 .PHONY: ci
