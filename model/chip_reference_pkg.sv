@@ -746,6 +746,12 @@ package chip_reference_pkg;
       return tap_active[tile][local_index][beam];
     endfunction
 
+    // Feeder output y[n] of an element, kept for 64 samples once it is Y_LAG samples behind the pins
+    function void feed_sample(int element, longint n, output int i, output int q);
+      i = y_i[element][n % 64];
+      q = y_q[element][n % 64];
+    endfunction
+
   endclass
 
 endpackage

@@ -186,9 +186,10 @@ module feeder
   end
 
   // Active delays
-  // The swap pulse comes in the cycle in which sample N is at the input, so
-  // the read of slot N is the first with the new delay. The output stage
-  // takes it two cycles later, when it selects y[N].
+  // The swap pulse comes one cycle before sample N is at the input, and the
+  // active delays load at the end of that sample's input cycle, so the read
+  // of slot N is the first with the new delay. The output stage takes it two
+  // cycles later, when it selects y[N].
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_q <= 1'b0;

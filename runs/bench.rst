@@ -88,3 +88,77 @@ Weaknesses
   out of the output.
 - The tile model leaves the status positions open in and just after a ring
   reset, which the specification does not fix; one tile mutant there survives.
+- No port shows a feeder that also reads the blocks that lie before the lock
+  (top mutants 91 and 99, the guard of the read request in ``feeder_0`` and
+  ``feeder_4`` stuck at 1). Such a read comes in an odd cycle, in which the
+  SRAM is never written, so it displaces no write and changes no word. It
+  loads a staging word with a block from before the lock, or in the
+  four-state runs with an unwritten word of unknown value. The output stage
+  selects that word only for samples with ``n - D < 4``, which it zeroes
+  ahead of the multiplexer, and every sample it keeps comes from a block
+  that the design reads too, after any such extra read under the same delay.
+  The outputs are therefore the same in two and in four states. The feeder's
+  own assertion that a read follows its block's write since the lock fires at
+  the first extra read, but the mutant check simulates the RTL without
+  assertions.
+- A feeder loads its blanking counter at the end of an even cycle
+  (``swap_settle``), and its output register loads only in odd cycles. A
+  counter loaded one cycle early (top mutant 30, ``swap_settle`` stuck at 1
+  in ``feeder_6``) therefore differs only in that even cycle and changes no
+  output either.
+
+Mutants
+-------
+
+Sign-off's mutant check passes both bars: 29 of 30 mutants drawn over all
+modules and 18 of 20 in control logic are caught (567 s with four jobs). The
+three survivors are all in the feeder, and none of them changes a port.
+
+======  ============================  ====================================  ==========================================
+mutant  place                         change                                why no run catches it
+======  ============================  ====================================  ==========================================
+30      ``feeder_6``, ``blank``       ``swap_settle`` stuck at 1            differs only in a cycle no output reads
+91      ``feeder_0``, read request    guard against blocks before the lock  extra reads feed only zeroed samples
+                                      stuck at 1
+99      ``feeder_4``, read request    the same                              the same
+======  ============================  ====================================  ==========================================
+
+The output stage selects ``y[n]`` in odd cycles. With a switch at sample
+``N``, ``swap_held`` is the cycle that selects ``y[N-1]``, the last sample
+kept with the old delay, and ``swap_settle`` the even cycle before ``y[N]``
+is selected. Mutant 30 loads the blanking counter already at the end of
+``swap_held``, so it differs only in
+``swap_settle``, where nothing reads it. The swap pulse reaches feeder ``k``
+``2k + 2`` cycles after the switch sequencer's lead pulse, which always comes
+with an odd word, so this holds for every input sequence.
+
+We still made delay_jumps keep both edges of every blanking in view, so that
+a blanking that starts or ends one sample off cannot pass. At each switch
+every element gets a phase-0 tap in a beam of its own (two elements to a
+beam, in different tap groups) and no other tap of that beam reaches those
+beam samples, and the run drives no all-zero element sample. After each of
+its five switches the run checks for all 32 elements that the delay changed
+and that ``y[N-1]`` and ``y[N+8]``, the first sample after the blanking, are
+non-zero. The words that carry them are compared with the model like all
+others. The run now takes 2.5 s of simulation instead of 1.5 s, and the
+bench check passes 15 of 15 items in 100 s (8.5 s of simulation).
+
+Faults applied by hand to a copy of the RTL gave these results.
+
+==================================================  ========================================
+fault                                               result
+==================================================  ========================================
+blanking one sample early, one element (32 cases)   delay_jumps fails at the first switch in
+                                                    every case, as did the previous bench
+blanking one sample early, one feeder (8 cases)     delay_jumps fails in every case
+mutant 30 in ``feeder_6``                           all eleven runs pass, in Verilator and in
+                                                    four states
+mutants 91 and 99                                   all eleven runs pass, in Verilator and in
+                                                    four states
+mutants 91 and 99, feeder assertions kept           workload and stale_history fail on the
+                                                    feeder's read assertion
+==================================================  ========================================
+
+With random taps in place of the dedicated ones, the new check fails at the
+first switch (``bench: element 0, delay 4 to 139 at sample 1786 ... no beam
+shows them alone``).

@@ -28,6 +28,7 @@ module cuanza_ttd_tb;
   localparam int ELEM_RANDOM = 0;
   localparam int ELEM_ZERO = 1;
   localparam int ELEM_FULL_SCALE = 2;
+  localparam int ELEM_NONZERO = 3;
   localparam int BSUM_RANDOM = 0;
   localparam int BSUM_ZERO = 1;
   localparam int BSUM_WRAP = 2;
@@ -123,6 +124,10 @@ module cuanza_ttd_tb;
       if (kind == ELEM_FULL_SCALE)
         for (int n = 0; n < 64; n++)
           word[8 * n +: 8] = word[8 * n] ? 8'h7f : 8'h80;
+      if (kind == ELEM_NONZERO)
+        for (int e = 0; e < ELEMENTS; e++)
+          if (word[16 * e +: 16] == 0)
+            word[16 * e +: 16] = 16'h0101;
       return word;
     endfunction
 
@@ -143,6 +148,52 @@ module cuanza_ttd_tb;
           endcase
         end
       return word;
+    endfunction
+
+    // Whether tap j of some element can carry that element's samples on the
+    // edges of a blanking into the beam sample that shows y[N - 1] of a
+    // phase-0 tap in group g. Both edges of every element lie in beam samples
+    // S + g' - 1 to S + g' + 2 (S + g' alone on a phase-0 tap) and nine
+    // samples later, for a tap in group g'.
+    static function bit tap_reaches(int j, int group);
+      if (j >= TAPS)
+        return 0;
+      if (j % 4 == 0)
+        return j / 4 == group;
+      return group >= j / 4 - 1 && group <= j / 4 + 2;
+    endfunction
+
+    // Two elements to a beam, each on a phase-0 tap of its own group, and no
+    // other tap of that beam reaching either group
+    function void draw_edge_taps();
+      int order[$];
+      int edge_beam[ELEMENTS];
+      int edge_group[ELEMENTS];
+      for (int e = 0; e < ELEMENTS; e++)
+        order.push_back(e);
+      order.shuffle();
+      for (int b = 0; b < BEAMS; b++) begin
+        int first = order[2 * b];
+        int second = order[2 * b + 1];
+        edge_beam[first] = b;
+        edge_beam[second] = b;
+        edge_group[first] = $urandom_range(WINDOW_DEPTH - 1);
+        do
+          edge_group[second] = $urandom_range(WINDOW_DEPTH - 1);
+        while (edge_group[second] == edge_group[first]);
+      end
+      foreach (tap[k, i, b]) begin
+        int e = element_of(k, i);
+        if (edge_beam[e] == b) begin
+          tap[k][i][b] = 4 * edge_group[e];
+        end else begin
+          int first = order[2 * b];
+          int second = order[2 * b + 1];
+          do
+            tap[k][i][b] = pick_tap(25);
+          while (tap_reaches(tap[k][i][b], edge_group[first]) || tap_reaches(tap[k][i][b], edge_group[second]));
+        end
+      end
     endfunction
 
     // Coarse-delay changes covered, by old phase, new phase and switch phase
@@ -1108,31 +1159,105 @@ module cuanza_ttd_tb;
     return c;
   endfunction
 
-  // Coarse-delay changes over every old phase, new phase and switch phase (S5, R6)
+  // Switches in which an element's blanking edges were not in view, by element
+  int edges_missed[ELEMENTS];
+
+  // After a switch with sample S, element e of tile k changes its delay at
+  // N = S + k - 5, so y[N - 1] is the last sample it keeps with the old delay
+  // and y[N + 8] the first after the blanking. Both must be non-zero and sit
+  // on a phase-0 tap that no other tap of its beam reaches. The words that
+  // show them are checked against the model like all others.
+  task automatic check_blanking_edges(longint first_sample, int old_delay[ELEMENTS]);
+    int shown = 0;
+
+    // The model forms y[N + 8] of tile 7 at sample S + 10 + Y_LAG and keeps
+    // y[N - 1] of tile 0 until S + 57
+    core_wait_until(branches[0].lock_cycle + 2 * (first_sample + Y_LAG + 20));
+    for (int e = 0; e < ELEMENTS; e++) begin
+      int tile = tile_of_element(e);
+      longint n = first_sample + tile - 5;
+      int beam = -1;
+      int last_i;
+      int last_q;
+      int first_i;
+      int first_q;
+      string problem;
+
+      for (int b = 0; b < BEAMS && beam < 0; b++) begin
+        int j;
+        bit alone;
+        j = branches[0].active_tap(tile, local_of_element(e), b);
+        alone = j < TAPS && j % 4 == 0;
+        for (int other = 0; other < ELEMENTS && alone; other++)
+          if (other != e && chip_stimulus::tap_reaches(
+                branches[0].active_tap(tile_of_element(other), local_of_element(other), b), j / 4))
+            alone = 0;
+        if (alone)
+          beam = b;
+      end
+      branches[0].feed_sample(e, n - 1, last_i, last_q);
+      branches[0].feed_sample(e, n + 8, first_i, first_q);
+      if (beam < 0)
+        problem = "no beam shows them alone";
+      else if (branches[0].active_delay(e) == old_delay[e] || (last_i == 0 && last_q == 0)
+               || (first_i == 0 && first_q == 0))
+        problem = "not a change with both edges non-zero";
+      else
+        problem = "";
+      if (problem != "") begin
+        edges_missed[e]++;
+        fail($sformatf("bench: element %0d, delay %0d to %0d at sample %0d: y[N-1] %0d/%0d, y[N+8] %0d/%0d, %s",
+                       e, old_delay[e], branches[0].active_delay(e), n, last_i, last_q, first_i, first_q,
+                       problem));
+      end else begin
+        shown++;
+      end
+    end
+    step($sformatf("switch at sample %0d: both blanking edges shown for %0d of %0d elements", first_sample, shown,
+                   ELEMENTS));
+  endtask
+
+  // A switch from the active delays to the shadow ones, requested in cycle c
+  task automatic jump_at(longint c);
+    int old_delay[ELEMENTS];
+    foreach (old_delay[e])
+      old_delay[e] = branches[0].active_delay(e);
+    request_at(c);
+    expect_decision(c, ACCEPT, "coarse-delay change");
+    check_blanking_edges((c + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2, old_delay);
+    core_wait_until(c + 2 * (D_MAX + 20));
+  endtask
+
+  // Coarse-delay changes over every old phase, new phase and switch phase
+  // (S5, R6), with the samples on both edges of every blanking in view
   task automatic test_delay_jumps();
     int swaps = 0;
+    int missed = 0;
 
     power_up();
+    elem_kind = ELEM_NONZERO;
     start_traffic();
     stimulus.draw(20, 200);
+    stimulus.draw_edge_taps();
     load_config();
-    switch_and_settle(2 * (D_MAX + 20));
+    jump_at(core_cycle + 2);
 
     while (stimulus.jumps_left() > 0 && swaps < 8) begin
       int phase = swaps % 4;
       longint c;
 
       stimulus.plan_jumps(branches[0], phase);
-      stimulus.draw_taps();
+      stimulus.draw_edge_taps();
       load_config();
       c = aim_request(core_cycle + 4, phase);
       stimulus.mark_jumps(branches[0], phase);
-      request_at(c);
-      expect_decision(c, ACCEPT, "coarse-delay change");
-      core_wait_until(c + 2 * (D_MAX + 20));
+      jump_at(c);
       swaps++;
     end
-    $display("delay jumps: %0d switches, %0d of 64 cases left", swaps, stimulus.jumps_left());
+    foreach (edges_missed[e])
+      missed += edges_missed[e] > 0;
+    $display("delay jumps: %0d switches, %0d of 64 cases left, blanking edges missed for %0d of %0d elements",
+             swaps, stimulus.jumps_left(), missed, ELEMENTS);
     if (stimulus.jumps_left() > 0)
       fail($sformatf("bench: %0d coarse-delay change cases not covered", stimulus.jumps_left()));
   endtask
