@@ -60,8 +60,8 @@ needs a routed layout.
        tile adds zero until its window has refilled, and the active matrices
        and delays reset to a default. A sweep of zero writes was rejected,
        since it costs 256 cycles of reset and the windows still need clearing.
-     - core_reset, the four-state reset simulation
-     - core_reset passes; the four-state reset simulation is to run
+     - core_reset, the four-state reset simulation of both levels
+     - passes
    * - R5
      - With aligned blocks all four elements of a feeder finished a block in
        one cycle, and the last one's write staging was overwritten before its
