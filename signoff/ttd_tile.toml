@@ -91,10 +91,36 @@ output_ns = [0.0, 0.500]
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_busy"]
+to = ["matrix.busy_sync.stage[0]"]
 reason = "late busy flag of the ring, on ring_clk"
 
+# The same flag holds the status positions, which run on its own clock
+[[crossing]]
+scheme = "other"
+from = ["ring_busy"]
+to = ["matrix.status"]
+reason = "ring_busy comes from the top's flag register on ring_clk and is timed on ring_clk, the clock of the status positions; it is asynchronous only to clk_core"
+
+# Status bits from clk_core into the ring's read-only positions
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.ready", "matrix.swap_toggle"]
+reason = "ready and the swap toggle reach the status positions on ring_clk through synchronizers of two stages"
+
+# The active matrix copies the shadow only while the synchronized busy flag is
+# low. The flag comes from the top through a port, so the structural check
+# cannot trace it to ring_clk; an assertion of the tile holds that the ring
+# shifts only under the flag.
+[[crossing]]
+scheme = "other"
+from = ["matrix.shadow"]
+to = ["matrix.active"]
+reason = "the load enable of the active matrix's clock gate needs the synchronized busy flag low, and the shadow shifts only while the flag is high"
+
+# Scan chains are stitched after the first global placement; the clock gates'
+# test enable is scan_en, which mission mode holds at 0
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout"
+reason = "scan chains are stitched by location in the layout, after the first global placement"

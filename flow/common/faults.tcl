@@ -1,5 +1,5 @@
-# A layout with one known fault, which the placement stage or the floorplan
-# check has to refuse
+# A layout with one known fault, which the placement stage, the floorplan
+# check or the measure of the clock tree has to refuse
 
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
@@ -49,6 +49,44 @@ switch $::env(FLOW_FAULT) {
     $plain setOrient $orient
     $plain setLocation {*}$location
     $plain setPlacementStatus PLACED
+  }
+  slow_clock {
+    # A string of small buffers ahead of the root of the clk_core tree
+    set root [[$block findBTerm clk_core] getNet]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set anchor [[lindex [$root getITerms] 0] getInst]
+    lassign [$anchor getLocation] x y
+    set loads [$root getITerms]
+    set net $root
+    for {set k 0} {$k < 12} {incr k} {
+      set buffer [odb::dbInst_create $block $master fault_clock_$k]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block fault_clock_$k]
+      [$buffer findITerm Y] connect $net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  slvt {
+    # Half of the logic cells in SLVT, the clock tree left as it is
+    read_lef $::env(FLOW_SLVT_LEF)
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[string match clkbuf* [$inst getName]] || [regexp {^(SDF|ICG)} $name]} {
+        continue
+      }
+      if {[incr count] % 2 == 0 && [regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL twin]} {
+        set master [[ord::get_db] findMaster $twin]
+        if {$master ne "NULL"} {
+          $inst swapMaster $master
+        }
+      }
+    }
   }
   default {
     error "faults: unknown fault $::env(FLOW_FAULT)"

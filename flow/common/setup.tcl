@@ -7,10 +7,21 @@ proc flow_setting {name} {
   return $::env($name)
 }
 
-# Libraries of the slow corner
+# Libraries of the slow corner, and of the fast one as a second corner where
+# FLOW_FAST_LIBS names them
 proc read_libraries {} {
+  if {![info exists ::env(FLOW_FAST_LIBS)] || $::env(FLOW_FAST_LIBS) eq ""} {
+    foreach lib [flow_setting FLOW_LIBS] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib [flow_setting FLOW_LIBS] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib [flow_setting FLOW_FAST_LIBS] {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -30,6 +41,20 @@ proc open_stage {} {
   }
 }
 
+# Lines of a report without the messages that FLOW_LIBRARY_NOTES names, which
+# tell of the libraries rather than the constraints. The first timing update
+# prints them wherever it comes.
+proc without_library_notes {text} {
+  if {![info exists ::env(FLOW_LIBRARY_NOTES)]} {
+    return $text
+  }
+  set lines [split $text \n]
+  foreach code $::env(FLOW_LIBRARY_NOTES) {
+    set lines [lsearch -all -inline -not $lines "*$code*"]
+  }
+  join $lines \n
+}
+
 # Constraints and wire values. A warning while the SDC is read, such as a name
 # that matches nothing, stops the stage.
 proc read_constraints {} {
@@ -40,6 +65,7 @@ proc read_constraints {} {
   if {$failed} {
     error "constraints: $message"
   }
+  set text [without_library_notes $text]
   if {[regexp -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $text line]} {
     error "constraints: $line"
   }
@@ -52,6 +78,7 @@ proc check_constraints {} {
   check_setup -verbose
   set text [utl::redirectStringEnd]
   puts -nonewline $text
+  set text [without_library_notes $text]
   if {[string trim $text] ne ""} {
     error "constraints leave gaps, see check_setup above"
   }
@@ -88,4 +115,22 @@ proc scan_twin {master} {
     return SDFH${drive}_$suffix
   }
   return ""
+}
+
+# Parasitics of the routed wires for every corner, through a SPEF file, since
+# the timer takes extracted wires only from there
+proc read_extracted_wires {spef} {
+  extract_parasitics -ext_model_file [flow_setting FLOW_PLATFORM]/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Whether any net of the block has routed wires
+proc has_routes {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }

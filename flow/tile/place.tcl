@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# Scan chains along the placed flops
+source flow/tile/stitch.tcl
+
 # Buffers at the ports and repair of slew, load and fan-out
 estimate_parasitics -placement
 buffer_ports

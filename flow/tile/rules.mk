@@ -17,6 +17,82 @@ $(eval $(call stage_rules,tile,pdn,$(tile_build)/pins/$(tile_design).odb))
 $(eval $(call stage_rules,tile,scan,$(tile_build)/pdn/$(tile_design).odb))
 $(eval $(call stage_rules,tile,place,$(tile_build)/scan/$(tile_design).odb))
 
+# Placement stitches the scan chains with a script of its own
+$(tile_build)/place/inputs.sha: flow/tile/stitch.tcl
+
+# Clock tree, routing and the final database, each a stage as above. From the
+# tree on, hold is repaired and reported at the fast corner as well.
+tile_fast_libs = $(call corner_libs,$(tile_vt),FF)
+$(eval $(call stage_rules,tile,cts,$(tile_place).odb))
+$(eval $(call stage_rules,tile,route,$(tile_build)/cts/$(tile_design).odb))
+$(eval $(call stage_rules,tile,final,$(tile_build)/route/$(tile_design).odb))
+$(foreach stage,cts route final,$(tile_build)/$(stage)/inputs.sha): flow/tile/reports.tcl $(tile_fast_libs)
+$(foreach stage,cts route final,$(tile_build)/$(stage)/$(tile_design).odb): private export FLOW_FAST_LIBS = $(tile_fast_libs)
+$(foreach stage,cts route final,$(tile_build)/$(stage)/$(tile_design).odb): private export FLOW_LIBRARY_NOTES = $(PNR_LIBRARY_NOTES)
+
+tile_final = $(tile_build)/final/$(tile_design)
+
+# GDS of the final DEF with the kit's cell layouts
+tile_cell_gds = $(foreach vt,$(tile_vt),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+tile-gds: $(tile_final).gds
+.PHONY: tile-gds
+$(tile_final).gds: $(tile_final).odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(tile_lefs))" -rd cells="$(tile_cell_gds)" -rd def_file=$(tile_final).def \
+	  -rd out=$@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	@grep -h '^gds:' $(@D)/gds.log
+
+# V1 cut corners over the whole GDS, a rule that the router does not know
+tile-cut-check: $(tile_final).gds flow/common/cut_corners.py
+	python3 flow/common/cut_corners.py $< | tee $(tile_build)/final/cut_corners.log
+.PHONY: tile-cut-check
+
+# Whole sign-off of the routed tile
+tile-signoff: $(tile_final).gds
+	signoff run signoff/$(tile_design).toml -j $(THREADS) --out build/flow_tile/signoff_full
+.PHONY: tile-signoff
+
+# Picture of the routed tile
+tile-route-image: $(tile_build)/final/tile_route.png
+.PHONY: tile-route-image
+$(tile_build)/final/tile_route.png: $(tile_final).odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(tile_final).def FLOW_LEFS="$(tile_lefs)" FLOW_OUTPUT=$@ \
+	openroad -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1 \
+	  || { tail -n 20 $(@D)/image.log; exit 1; }
+
+# Clock tree and cell mix of a stage against the tile's limits, the final
+# one unless TILE_MEASURE names another
+TILE_MEASURE ?= final
+tile-measure: $(tile_build)/$(TILE_MEASURE)/$(tile_design).odb flow/tile/measure.tcl
+	$(call stage_env,tile,$<,$(tile_build)/$(TILE_MEASURE),$(tile_sdc)) FLOW_FAST_LIBS="$(tile_fast_libs)" \
+	FLOW_LIBRARY_NOTES="$(PNR_LIBRARY_NOTES)" \
+	$(call run_pnr,flow/tile/measure.tcl,$(tile_build)/$(TILE_MEASURE)/measure.log)
+	@grep -h '^measure:' $(tile_build)/$(TILE_MEASURE)/measure.log
+.PHONY: tile-measure
+
+# Known faults of the tree, the cell mix and the V1 cut corners, which the
+# measure and the cut check have to refuse
+tile_measure_run = $(call stage_env,tile,$(tile_faults)/$(1).odb,$(tile_faults),$(tile_sdc)) \
+  FLOW_FAST_LIBS="$(tile_fast_libs)" FLOW_LIBRARY_NOTES="$(PNR_LIBRARY_NOTES)" \
+  $(PNR) -log $(tile_faults)/$(1).log flow/tile/measure.tcl > /dev/null 2>&1
+tile-route-faults: $(tile_build)/cts/$(tile_design).odb flow/common/faults.tcl flow/tile/measure.tcl
+	mkdir -p $(tile_faults)
+	FLOW_FAULT=slow_clock FLOW_INPUT=$< FLOW_OUTPUT=$(tile_faults)/slow_clock.odb \
+	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/slow_clock_fault.log)
+	! $(call tile_measure_run,slow_clock)
+	$(call refused,slow_clock,MISS$$)
+	grep -h 'insertion delay clk_core' $(tile_faults)/slow_clock.log
+	FLOW_FAULT=slvt FLOW_INPUT=$< FLOW_OUTPUT=$(tile_faults)/slvt.odb \
+	FLOW_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/slvt_fault.log)
+	! $(call tile_measure_run,slvt)
+	$(call refused,slvt,SLVT cells.*MISS)
+	grep -h 'SLVT cells' $(tile_faults)/slvt.log
+	python3 flow/common/cut_corners.py --plant $(tile_faults)/cut_corners.gds
+	! python3 flow/common/cut_corners.py $(tile_faults)/cut_corners.gds > $(tile_faults)/cut_corners.log
+	$(call refused,cut_corners,[1-9][0-9]* corners under)
+.PHONY: tile-route-faults
+
 # Abstract of the floorplanned tile, with its pins and supply straps, for the
 # top to start from
 tile-abstract: build/flow_tile/abstract/$(tile_design).lef
@@ -48,6 +124,28 @@ $(tile_views)/$(tile_design)_%.lib: $(tile_place).odb $(tile_views)/$(tile_desig
 	FLOW_LIBS="$(call corner_libs,$(tile_vt),$*)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUTPUT=$@ SIGNOFF_MODE=func \
 	$(call run_pnr,flow/common/timing_view.tcl,$(@D)/timing_$*.log)
 
+# Views of the routed tile, written as those of the placed one but from the
+# final database with its tree and extracted wires. They go to a folder of
+# their own while the top is still built from the placed tile's.
+tile_routed_views = build/flow_tile/routed_views
+tile-routed-views: $(tile_routed_views)/$(tile_design).lef \
+  $(foreach corner,SS TT FF,$(tile_routed_views)/$(tile_design)_$(corner).lib)
+.PHONY: tile-routed-views
+
+$(tile_routed_views)/$(tile_design).lef: $(tile_final).odb flow/common/abstract.tcl
+	mkdir -p $(@D)
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(call run_pnr,flow/common/abstract.tcl,$(@D)/abstract.log)
+
+$(tile_routed_views)/$(tile_design)_views.sdc: $(tile_sdc)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(tile_routed_views)/$(tile_design)_%.lib: $(tile_final).odb $(tile_routed_views)/$(tile_design)_views.sdc \
+    flow/common/timing_view.tcl flow/common/setup.tcl
+	FLOW_DESIGN=$(tile_design) FLOW_INPUT=$< FLOW_SDC=$(tile_routed_views)/$(tile_design)_views.sdc FLOW_CORNER=$* \
+	FLOW_LIBS="$(call corner_libs,$(tile_vt),$*)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUTPUT=$@ SIGNOFF_MODE=func \
+	$(call run_pnr,flow/common/timing_view.tcl,$(@D)/timing_$*.log)
+
 # Floorplan targets held on the placed tile
 tile-check: $(tile_place).odb scripts/check_floorplan.tcl
 	FLOW_DEF=$(tile_place).def FLOW_LEFS="$(tile_lefs)" \
@@ -63,9 +161,10 @@ $(tile_build)/place/tile_place.png: $(tile_place).odb flow/common/image.tcl
 	openroad -no_splash -exit flow/common/image.tcl > $(tile_build)/place/image.log 2>&1 \
 	  || { tail -n 20 $(tile_build)/place/image.log; exit 1; }
 
-# Equivalence of the placed netlist with the RTL, scan_en held at 0
+# Equivalence of the placed netlist with the RTL, scan_en held at 0. The scan
+# outputs, which the RTL ties low, are left out.
 tile-equiv: $(tile_place).odb
-	$(call run_equiv,$(realpath build)/flow_tile/equiv,$(tile_design),$(abspath $(tile_rtl)),$(abspath $(tile_place).v),$(tile_libs),clk_core ring_clk,scan_en=0,$(tile_build)/synth/stages)
+	$(call run_equiv,$(realpath build)/flow_tile/equiv,$(tile_design),$(abspath $(tile_rtl)),$(abspath $(tile_place).v),$(tile_libs),clk_core ring_clk,scan_en=0,$(tile_build)/synth/stages,,scan_out)
 .PHONY: tile-equiv
 
 # Constraints and taps of the placed tile before routing
@@ -113,7 +212,7 @@ tile-faults: $(tile_scan) $(tile_place).odb flow/common/faults.tcl scripts/check
 	$(call refused,plain_flop,MISS scan flop share)
 	awk '!done && /^ *BUFx[0-9a-z]+_ASAP7_75t_[LR] output[0-9]+ / { sub(/BUFx[0-9a-z]+_/, "INVx2_"); done = 1 } { print }' \
 	  $(tile_place).v > $(tile_faults)/inverted_output.v
-	$(call run_equiv,$(realpath build)/flow_tile/faults/equiv,$(tile_design),$(abspath $(tile_rtl)),$(abspath $(tile_faults)/inverted_output.v),$(tile_libs),clk_core ring_clk,scan_en=0,$(tile_build)/synth/stages,1)
+	$(call run_equiv,$(realpath build)/flow_tile/faults/equiv,$(tile_design),$(abspath $(tile_rtl)),$(abspath $(tile_faults)/inverted_output.v),$(tile_libs),clk_core ring_clk,scan_en=0,$(tile_build)/synth/stages,1,scan_out)
 	@echo "inverted_output: refused"
 .PHONY: tile-faults
 

@@ -31,6 +31,11 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # Scan
 set scan_share 1.0
+# Four chains on clk_core and one on ring_clk, numbered from the south, each
+# from its scan_in on the west edge to its scan_out on the east edge
+set scan_chains {clk_core 4 ring_clk 1}
+set scan_column 2.0
+set sync_pattern {*_sync.stage*}
 
 # Placement
 # Cells take about 47% of the core at global placement; a target density of
@@ -38,3 +43,40 @@ set scan_share 1.0
 set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Clock tree
+# A tree of BUFx12 in LVT keeps the insertion delay low, which the top's own
+# tree has to match at every tile.
+set clock_root BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set cts_setup_margin 10
+# Hold is repaired at the fast corner with this much in hand (ps), for the
+# step from estimated to extracted wires and for the tile's place in the top.
+set hold_margin 10
+
+# Routing
+# Global routes hold back a quarter of the tracks on every layer, as the
+# platform does. The detailed route may use M1 as well.
+set route_adjustment 0.25
+set route_bottom M1
+set route_top M6
+set route_setup_margin 5
+# Room between the supply vias on V1 and other V1 cuts (um), the deck's corner
+# spacing for cuts without an M2 end cap
+set supply_via_room 0.030
+
+# Limits of the clock tree and the cell mix (measure.tcl)
+# The top's tree and the tile's together stay within 595 ps, and the tile
+# takes the smaller share.
+set insertion_limit 250
+set spread_limit 40
+set hold_buffer_pattern hold*
+set hold_area_limit 8
+set slvt_limit 25
+
+# Final
+# Each threshold voltage has its own fillers, which the gaps beside its cells
+# take.
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
