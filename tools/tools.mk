@@ -19,6 +19,14 @@ synth_notes = grep -h -E 'FLOW-040|PROOF-001' $(1) || true
 # Place and route: $(1) script, $(2) log file
 run_pnr = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
 
+# Warnings of place and route that are notes on the libraries, not on the
+# constraints: with the fast corner loaded as a second corner, its XOR and
+# XNOR cells lack timing groups of the slow corner's.
+PNR_LIBRARY_NOTES = STA-1122
+
+# Procs of the layout scripts that use the place-and-route tool's own commands
+PNR_HOOKS = tools/layout_hooks.tcl
+
 # Simulation of a bench: $(1) file list, $(2) bench top, $(3) plusargs,
 # $(4) log file, $(5) cell models, whose modules are never tops.
 # The exit status is that of the run, which fails on $error and failed assertions.
@@ -28,7 +36,9 @@ run_sim = $(SIM) sim -f $(1) $(addprefix -v ,$(5)) --top $(2) $(3) > $(4) 2>&1
 # $(1) work folder (a real path, no link on the way), $(2) top, $(3) RTL files,
 # $(4) netlist, $(5) Liberty files, $(6) clocks, $(7) inputs held, as name=value,
 # $(8) the folder of synthesis stages, which guides the search, $(9) the exit
-# status wanted, 0 unless given (1 for a netlist with a known fault).
+# status wanted, 0 unless given (1 for a netlist with a known fault), $(10)
+# outputs that only the netlist drives (scan outputs), which are taken off both
+# sides.
 # The reference and the netlist go into a folder below the work folder, since
 # the checker takes only files below its current folder.
 # Registers are compared in mode replace: the paired mode gives no answer
@@ -39,9 +49,9 @@ quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 held_map = {$(subst @,$(space),$(subst $(space),$(comma)$(space),$(subst =,:@,$(1))))}
 define run_equiv
 rm -rf $(1) && mkdir -p $(1)/design
-$(SYNTH_REF) --top $(2) $(addprefix --lib ,$(5)) --findings $(1)/findings.txt \
+$(SYNTH_REF) --top $(2) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(10)) --findings $(1)/findings.txt \
   -o $(1)/design/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
-cp $(4) $(1)/design/netlist.v
+$(if $(10),python3 flow/common/drop_ports.py $(4) $(1)/design/netlist.v $(10),cp $(4) $(1)/design/netlist.v)
 cp -r $(8) $(1)/design/stages
 printf '%s\n' \
   "input_paths:" \
@@ -74,8 +84,6 @@ space := $(empty) $(empty)
 # Simulation of the top-level testbench
 # ---------------------------------------------------------------------------
 
-# One run: $(1) file list, $(2) cell models, $(3) bench top, $(4) plusargs,
-# $(5) log file. The simulator starts every register at X and exits 1 on
-# $error or a failed assertion.
+# Options for its runs through run_sim: a fixed seed and at most THREADS
+# threads. Registers start at X, as the simulator's default.
 SIM_TOP_FLAGS = --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS)
-run_sim_top = $(SIM) sim $(SIM_TOP_FLAGS) -f $(1) $(addprefix -v ,$(2)) --top $(3) $(4) > $(5) 2>&1
