@@ -27,9 +27,9 @@ model = ["sim/fakeram_256x64.sv"]
 # Hardened tile, with the views written from its own layout
 [[macro]]
 name = "ttd_tile"
-lef = "build/flow_tile/views/ttd_tile.lef"
+lef = "build/flow_tile/routed_views/ttd_tile.lef"
 gds = "build/ttd_tile/final/ttd_tile.gds"
-lib = { slow = "build/flow_tile/views/ttd_tile_SS.lib", typical = "build/flow_tile/views/ttd_tile_TT.lib", fast = "build/flow_tile/views/ttd_tile_FF.lib" }
+lib = { slow = "build/flow_tile/routed_views/ttd_tile_SS.lib", typical = "build/flow_tile/routed_views/ttd_tile_TT.lib", fast = "build/flow_tile/routed_views/ttd_tile_FF.lib" }
 
 # Both resets are asserted asynchronously and released through synchronizers
 [[crossing]]

@@ -482,14 +482,37 @@ proc pin_cells {names} {
 
 set core [$block getCoreArea]
 set fence_fill 0.5
-foreach {fence names} [list element_registers $element_pins beam_registers $beam_pins] {
-  lassign [pin_cells $names] cells low high
+
+# Fences of a bus, each over pins_per_fence of its pins, the last one over the
+# rest too; neighbours meet halfway between their outer pins, so no register
+# strays further along the edge than its own group of pins.
+proc bus_fences {prefix names} {
+  set count [expr {max(1, [llength $names] / $::pins_per_fence)}]
+  set groups {}
+  for {set k 0} {$k < $count} {incr k} {
+    set last [expr {$k == $count - 1 ? "end" : ($k + 1) * $::pins_per_fence - 1}]
+    lappend groups [lrange $names [expr {$k * $::pins_per_fence}] $last]
+  }
+  set spans [lmap group $groups {lrange [pin_cells $group] 1 2}]
+  set fences {}
+  for {set k 0} {$k < $count} {incr k} {
+    lassign [lindex $spans $k] low high
+    set x_low [expr {$k == 0 ? max([$::core xMin], $low - [dbu $::row_halo_x]) \
+      : ([lindex $spans [expr {$k - 1}] 1] + $low) / 2}]
+    set x_high [expr {$k == $count - 1 ? min([$::core xMax], $high + [dbu $::row_halo_x]) \
+      : ($high + [lindex $spans [expr {$k + 1}] 0]) / 2}]
+    lappend fences ${prefix}_$k [lindex $groups $k] $x_low $x_high
+  }
+  return $fences
+}
+
+foreach {fence names x_low x_high} [concat [bus_fences element_registers $element_pins] \
+    [bus_fences beam_registers $beam_pins]] {
+  set cells [lindex [pin_cells $names] 0]
   set area 0.0
   foreach inst $cells {
     set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
-  set x_low [expr {max([$core xMin], $low - [dbu $row_halo_x])}]
-  set x_high [expr {min([$core xMax], $high + [dbu $row_halo_x])}]
   set rows [expr {max(2, int(ceil($area / $fence_fill / ($x_high - $x_low) / $row_height)))}]
   set y_low [$core yMin]
   set y_high [expr {$y_low + $rows * $row_height}]

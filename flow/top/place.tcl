@@ -61,10 +61,26 @@ if {[llength [get_lib_cells -quiet */$tile_master]]} {
 }
 puts "place: $tile_timing"
 
+# Setup margin at the tiles' clock pins
+# Against ideal clocks the timer aligns the flops inside a tile with the top's
+# own. Behind the tree the top's flops spread about that level, and the 5%
+# derates on the diverging part of the clock paths come on top, which cost a
+# path from the top into a tile 50 to 80 ps. Placement and its repair see
+# that much more uncertainty at the tiles' clock pins, so the registers that
+# feed a tile stay next to it; the constraints are not changed.
+if {[llength [get_lib_cells -quiet */$tile_master]]} {
+  set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == clk_core"]
+  set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $tile_capture_margin}] $tile_clock_pins
+  puts "place: setup uncertainty [expr {$core_setup_uncertainty + $tile_capture_margin}] ps at [llength $tile_clock_pins] tile clock pins"
+}
+
 # Tile-to-tile nets
-# Nets that join tile pins alone run as plain wires between facing pins, across
-# a channel, round the east margin or back into the same tile, so placement
-# and repair add nothing to them.
+# Nets that join pins of two tiles alone run as plain wires between facing
+# pins, across a channel or round the east margin, so placement and repair add
+# nothing to them. A lower tile's ring output that loops back into its own
+# feedthrough runs some 105 um along the tile's south edge, which its driver
+# cannot take within the pin's slew limit on extracted wires, so repair may
+# buffer those.
 set tile_nets 0
 foreach net [[ord::get_db_block] getNets] {
   set iterms [$net getITerms]
@@ -72,32 +88,68 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   set others [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] getName] eq $tile_master ? [continue] : $iterm}}]
-  if {![llength $others]} {
+  set tiles [lsort -unique [lmap iterm $iterms {[$iterm getInst] getName}]]
+  if {![llength $others] && [llength $tiles] > 1} {
     $net setDoNotTouch 1
     incr tile_nets
   }
 }
 puts "place: $tile_nets tile-to-tile nets kept as plain wires"
 
-set_dont_use [flow_setting FLOW_DONT_USE]
+set dont_use [flow_setting FLOW_DONT_USE]
+set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
+source [flow_setting FLOW_TOOL_HOOKS]
+repair_for_limits_only
 
-global_placement -timing_driven -density $place_density
+# Global placement, timed, with the netlist left as it is. Buffering during
+# placement prices every wire at the platform's average RC, which on the long
+# links gave a chain of small buffers every 40 um.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
-# Buffers at the ports and repair of slew, load and fan-out
-estimate_parasitics -placement
+# Buffers at the ports, ahead of the repeaters, so that a long way from a
+# port's buffer to its register is a long link too
 buffer_ports
-repair_design
 
-detailed_placement
+# Long links
+# Nets from one driver to one load over repeater_min_length get a chain of
+# strong repeaters at fixed steps and are routed on M4 to M7, with those
+# layers' RC in the estimates. M6 and M7 alone cannot take them: the west
+# margin carries 642 of them upright, and M7 has 312 tracks there. The
+# chains are kept from later buffering, which would cut them wherever a
+# buffer gains a picosecond.
+source flow/top/repeaters.tcl
+set chains [insert_repeaters [long_links $repeater_min_length] $repeater_spacing $repeater_cell]
+route_on_layers [get_nets $chains] $link_layers
+set_dont_touch [get_nets $chains]
 
-# Setup repair
-# The long routes from the strip to tiles 0 and 7 and back reach placement
-# with chains of small buffers, which repair resizes and rebuilds.
+# Repair of slew and load leaves nets over medium_min_length alone, as it
+# would cut them at the same short steps, and their drivers are sized
+# instead. They keep every signal layer, which the detailed router needs.
+set medium [lmap link [long_links $medium_min_length] {[lindex $link 0] getName}]
+set_dont_touch [get_nets $medium]
+puts "place: [llength $chains] nets in repeater chains, [llength $medium] medium nets"
+
+# Repair of slew, load and fan-out
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
 repair_design
 detailed_placement
+strengthen_drivers [concat $chains $medium] $dont_use $sizing_rounds
+
+# Setup repair by sizing and pin swaps alone. Buffering here, against ideal
+# clocks, added 1,500 to 3,900 cells after the slack was already met, which
+# the repair on global routes after the tree does not need.
+unset_dont_touch [get_nets $medium]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options placement_setup]
+set_dont_touch [get_nets $medium]
+repair_design
+unset_dont_touch [get_nets $medium]
+detailed_placement
+set left [strengthen_drivers [concat $chains $medium] $dont_use $sizing_rounds]
+if {[llength $left]} {
+  puts "place: [llength $left] pins of long nets over their limits: [lrange $left 0 9]"
+}
 check_placement -verbose
 connect_supplies
 foreach net {VDD VSS} {

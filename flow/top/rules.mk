@@ -11,10 +11,12 @@ top_vt ?= RVT
 top_place = $(top_build)/place/$(top_design)
 
 # The tile as the top sees it: the abstract and timing views written from the
-# placed tile (make tile-views). TOP_TILE_LIBS= on the command line gives a
-# black box made from the LEF instead, with paths into and out of the tiles
-# untimed.
-top_tile_views = build/flow_tile/views
+# routed tile (make tile-routed-views), or from the placed one with
+# TOP_TILE_VIEWS=build/flow_tile/views. TOP_TILE_LIBS= on the command line
+# gives a black box made from the LEF instead, with paths into and out of the
+# tiles untimed.
+TOP_TILE_VIEWS ?= build/flow_tile/routed_views
+top_tile_views = $(TOP_TILE_VIEWS)
 TOP_TILE_LEF ?= $(top_tile_views)/ttd_tile.lef
 TOP_TILE_LIBS ?= $(top_tile_views)/ttd_tile_SS.lib
 TOP_TILE_FAST_LIBS ?= $(top_tile_views)/ttd_tile_FF.lib
@@ -23,7 +25,13 @@ top_box = $(if $(TOP_TILE_LIBS),,$(top_build)/synth/ttd_tile_box.sv)
 top_rtl = $(top_rtl_files) $(top_box)
 top_libs = $(call corner_libs,$(top_vt),SS) $(PLATFORM_LIB)/fakeram_256x64.lib $(TOP_TILE_LIBS)
 top_fast_libs = $(call corner_libs,$(top_vt),FF) $(PLATFORM_LIB)/fakeram_256x64.lib $(TOP_TILE_FAST_LIBS)
-top_lefs = $(call cell_lefs,$(top_vt)) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
+top_lefs = $(call cell_lefs,$(top_vt) $(top_clock_vt)) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
+
+# The clock trees take their buffers from the LVT cells, whose Liberty the
+# stages from the tree on read beside the rest
+top_clock_vt = LVT
+top_clock_libs = $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(top_clock_vt)_SS_nldm_220122.lib.gz
+top_clock_fast_libs = $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(top_clock_vt)_FF_nldm_220122.lib.gz
 
 $(top_build)/synth/ttd_tile_box.sv: $(TOP_TILE_LEF) flow/top/tile_box.tcl
 	mkdir -p $(@D)
@@ -34,6 +42,21 @@ $(eval $(call synth_rules,top))
 $(eval $(call stage_rules,top,floorplan,$(top_build)/synth/$(top_design).v))
 $(eval $(call stage_rules,top,pdn,$(top_build)/floorplan/$(top_design).odb))
 $(eval $(call stage_rules,top,place,$(top_build)/pdn/$(top_design).odb))
+
+# Placement plans the repeaters of the long links with scripts of its own
+$(top_build)/place/inputs.sha: flow/top/repeaters.tcl $(PNR_HOOKS)
+
+# Clock trees, routing and the final database, each a stage as above. From
+# the trees on, hold is repaired and reported at the fast corner as well.
+$(eval $(call stage_rules,top,cts,$(top_place).odb))
+$(eval $(call stage_rules,top,route,$(top_build)/cts/$(top_design).odb))
+$(eval $(call stage_rules,top,final,$(top_build)/route/$(top_design).odb))
+$(foreach stage,cts route final,$(top_build)/$(stage)/inputs.sha): flow/top/reports.tcl flow/top/repeaters.tcl \
+  flow/top/clock_trunk.tcl flow/top/constraints.tcl $(PNR_HOOKS) $(top_fast_libs) $(top_clock_libs) $(top_clock_fast_libs)
+$(foreach stage,place cts route final,$(top_build)/$(stage)/$(top_design).odb): private export FLOW_TOOL_HOOKS = $(PNR_HOOKS)
+$(foreach stage,cts route final,$(top_build)/$(stage)/$(top_design).odb): private top_libs += $(top_clock_libs)
+$(foreach stage,cts route final,$(top_build)/$(stage)/$(top_design).odb): private export FLOW_FAST_LIBS = \
+  $(top_fast_libs) $(top_clock_fast_libs)
 
 # Aligned channel pins and the top's floorplan targets, on the placed top
 top-check: $(top_place).odb scripts/check_channels.tcl
@@ -115,3 +138,76 @@ top-ci: top top-faults top-power top-early
 
 CI_TARGETS += top-ci
 
+# Clock insertion and skew across the hierarchy, each corner in a session of
+# its own: $(1) stage, $(2) corner, $(3) libraries, $(4) wires: 1 extracted,
+# global for global routes
+define top_clock_rules
+$(top_build)/$(1)/clock_$(2).log: $(top_build)/$(1)/$(top_design).odb scripts/clock_report.tcl flow/top/clock_trunk.tcl \
+    flow/top/constraints.tcl $(top_sdc) $(PNR_HOOKS)
+	FLOW_INPUT=$(top_build)/$(1)/$(top_design).odb FLOW_LIBS="$(3)" FLOW_SDC=$(top_sdc) \
+	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CORNER=$(2) FLOW_ROUTED=$(4) FLOW_TOOL_HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func \
+	$(PNR) -log $$@.new scripts/clock_report.tcl > /dev/null 2>&1 || { grep -h '^clock:' $$@.new; exit 1; }
+	mv $$@.new $$@
+	@grep -h '^clock:' $$@
+endef
+$(eval $(call top_clock_rules,cts,SS,$(top_libs) $(top_clock_libs),global))
+$(eval $(call top_clock_rules,cts,FF,$(top_fast_libs) $(top_clock_fast_libs),global))
+$(eval $(call top_clock_rules,final,SS,$(top_libs) $(top_clock_libs),1))
+$(eval $(call top_clock_rules,final,FF,$(top_fast_libs) $(top_clock_fast_libs),1))
+
+# The same on the parasitics that sign-off extracted (make top-signoff-slack)
+top_signoff_spef = build/flow_top/signoff_slack/parasitics
+$(top_build)/final/clock_signoff_SS.log: $(top_signoff_spef)/SS.spef
+$(top_build)/final/clock_signoff_FF.log: $(top_signoff_spef)/FF.spef
+$(top_build)/final/clock_signoff_%.log: $(top_build)/final/$(top_design).odb scripts/clock_report.tcl $(PNR_HOOKS)
+	FLOW_INPUT=$< FLOW_LIBS="$(if $(filter SS,$*),$(top_libs) $(top_clock_libs),$(top_fast_libs) $(top_clock_fast_libs))" \
+	FLOW_SDC=$(top_sdc) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CORNER=$* FLOW_SPEF=$(top_signoff_spef)/$*.spef \
+	FLOW_TOOL_HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func $(PNR) -log $@.new scripts/clock_report.tcl > /dev/null 2>&1 || { grep -h '^clock:' $@.new; exit 1; }
+	mv $@.new $@
+	@grep -h '^clock:' $@
+top-clock-signoff: $(top_build)/final/clock_signoff_SS.log $(top_build)/final/clock_signoff_FF.log
+.PHONY: top-clock-signoff
+
+top-clock: $(top_build)/cts/clock_SS.log $(top_build)/cts/clock_FF.log
+top-clock-final: $(top_build)/final/clock_SS.log $(top_build)/final/clock_FF.log
+.PHONY: top-clock top-clock-final
+
+# The clock report has to refuse the placed top, which has no tree yet
+top-clock-fault: $(top_place).odb scripts/clock_report.tcl $(PNR_HOOKS)
+	mkdir -p build/flow_top/faults
+	! FLOW_INPUT=$(top_place).odb FLOW_LIBS="$(top_libs)" FLOW_SDC=$(top_sdc) \
+	  FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CORNER=SS FLOW_ROUTED=0 FLOW_TOOL_HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func \
+	  $(PNR) -log build/flow_top/faults/clock.log scripts/clock_report.tcl > /dev/null 2>&1
+	grep -q 'clock: FAIL no tree' build/flow_top/faults/clock.log
+	@echo "placed top: refused (no tree)"
+.PHONY: top-clock-fault
+
+# GDS of the final top: the kit's cells, the tile's own GDS and the SRAMs'
+# abstracts, which the kit ships without a layout
+top_tile_gds ?= build/ttd_tile/final/ttd_tile.gds
+top_cell_gds = $(foreach vt,$(top_vt) $(top_clock_vt),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+top-gds: $(top_build)/final/$(top_design).gds
+.PHONY: top-gds
+$(top_build)/final/$(top_design).gds: $(top_build)/final/$(top_design).odb flow/top/gds.py $(top_tile_gds)
+	klayout -zz -r flow/top/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(top_lefs))" -rd layouts="$(top_cell_gds) $(abspath $(top_tile_gds))" \
+	  -rd allow_empty='fakeram*' -rd def_file=$(top_build)/final/$(top_design).def \
+	  -rd out=$@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	@grep -h '^gds:' $(@D)/gds.log
+
+# Picture of the routed top
+top-route-image: $(top_build)/final/top_route.png
+.PHONY: top-route-image
+$(top_build)/final/top_route.png: $(top_build)/final/$(top_design).odb flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(top_build)/final/$(top_design).def FLOW_LEFS="$(top_lefs)" FLOW_OUTPUT=$@ \
+	openroad -no_splash -exit flow/top/image.tcl > $(@D)/image.log 2>&1 \
+	  || { tail -n 20 $(@D)/image.log; exit 1; }
+
+# Slack and limits of the routed top at sign-off (the tile's GDS is not
+# needed for these checks)
+top-signoff-slack: $(top_build)/final/$(top_design).odb
+	signoff run signoff/$(top_design).toml --only slack,electrical -j $(THREADS) --out build/flow_top/signoff_slack
+.PHONY: top-signoff-slack
+
+top-backend: top-final top-gds top-clock-final top-route-image
+.PHONY: top-backend

@@ -21,6 +21,8 @@ set south_pin_layer M5
 set west_pin_layer M4
 set pin_depth 0.24
 set element_share [expr {2.0 / 3.0}]
+# Pins in each fence of pin registers along the south edge
+set pins_per_fence 64
 
 # Rows and taps
 set tap_distance 25
@@ -42,3 +44,51 @@ set mesh_pitch 10.0
 # Placement
 set place_density 0.55
 set setup_margin 10
+# Setup uncertainty of clk_core in the constraints, and the margin that
+# placement adds at the tiles' clock pins (ps)
+set core_setup_uncertainty 30
+set tile_capture_margin 60
+
+# Long links
+set repeater_min_length 150
+set repeater_spacing 150
+set repeater_cell BUFx12f_ASAP7_75t_R
+set link_layers M4-M7
+set medium_min_length 50
+set sizing_rounds 4
+
+# Clock tree
+# The trunk runs on M6 and M7 from a root at the clk_core pin to one tap a
+# column in the strip, under the SRAMs, and one in the middle channel. The
+# trunk and the trees use LVT buffers, as the tiles' trees do: in RVT the
+# insertion came out 639 ps on global routes, 44 ps over its limit.
+set clock_layers M4-M7
+set trunk_layers M6-M7
+set clock_strip_height 20.0
+set clock_feeds 1
+set clock_root BUFx24_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_tile_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_only_cells {*_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set cts_setup_margin 10
+# Hold is repaired at both corners with this much in hand (ps), for the
+# step from global routes to extracted wires, with these delay cells
+set hold_margin 5
+set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
+# Routing
+# Signal wires from M2 to M7 with the pins on M1, under the M8 and M9 mesh
+set route_adjustment 0.25
+set route_bottom M1
+set route_top M7
+set route_setup_margin 5
+set route_cleanups 2
+
+# Final
+# The LVT clock buffers bring rows of their own implant, which take their own
+# fillers
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
