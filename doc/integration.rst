@@ -1,8 +1,9 @@
 Cuanza-TTD integration notes
 ============================
 
-Cuanza-TTD is hardened as one block, ``cuanza_ttd``, of 487.080 um x
-231.660 um in ASAP7 (from the placed top; it may still change before routing). It sits north of the array I/O block, with every wide
+Cuanza-TTD is hardened as one block, ``cuanza_ttd``, of 483.624 um x
+229.770 um in ASAP7. The floorplan follows the tile, whose size follows its
+netlist, so the die moves a little with each change of the tile's RTL. It sits north of the array I/O block, with every wide
 interface on its south edge and the clock, strobe, ring and scan pins on its
 west edge. The ports and their cycle rules are given in the Cuanza-TTD
 interface specification. This page lists what the chip must provide and what

@@ -89,7 +89,7 @@ feed input      four element samples and a valid per sample period, from the fee
 interpolators   three 4-tap phase filters per element, with I on the even and Q on the odd cycle, so 12 filter datapaths
 window          ``4W`` taps of 20 bits per element, loaded once per sample period under a clock gate
 crossbar        32 selectors (4 elements x 8 beams), each ``4W``:1 of 20 bits, beams 0-7 on even words and 8-15 on odd words
-beam adders     per slot, the four picked taps into a 12-bit partial sum one cycle ahead, then the add onto the incoming sum
+beam adders     per slot, the four picked taps reduced to a sum and a carry word (a 12-bit partial sum in carry-save form) one cycle ahead, then the add of both onto the incoming sum
 delay matrix    a shadow bank (the tile's ring segment, ``ring_clk``) and an active bank (``clk_core``) of 64 entries of 5 bits
 ==============  ============================================================
 
@@ -289,14 +289,14 @@ elements ``8c`` to ``8c+7``.
 item                size                            derivation
 ==================  ==============================  ==================================================
 tile area           7,692 um2 (est.)                25,000 cells x about 0.16 um2 / 0.52, the plan
-tile                108.432 um x 73.200 um          3:2 with the long side south, 251 x 0.432 um by 263 rows of 0.27 um plus margins, 50.3% placed
+tile                107.568 um x 72.384 um          3:2 with the long side south, 249 x 0.432 um, 260 rows of 0.27 um plus margins, sized from the netlist at 52%
 vertical channels   7.776 um                        at most 8 um, 18 x 0.432 um, for the cascade hop and the scan hop
-column step         116.208 um                      tile plus channel, 269 x 0.432 um
-middle channel      7.968 um                        row step 81.168 um, a multiple of the 0.048 um M4 pitch, for the upper row's feed, ring, clocks and resets
+column step         115.344 um                      tile plus channel, 267 x 0.432 um
+middle channel      7.968 um                        row step 80.352 um, a multiple of the 0.048 um M4 pitch, for the upper row's feed, ring, clocks and resets
 east margin         10.020 um                       the 328-net turn from tile 3 up to tile 4, about 640 vertical tracks on M3, M5 and M7
 west margin         20.004 um                       ``bsum_in`` up to tile 0, tile 7's output down to the strip, and the west pins
 south strip         75.024 um                       a 42 um macro row over a band of about 33 um for pin registers and the horizontal buses
-die                 487.080 um x 231.660 um         20.004 + 4 x 108.432 + 3 x 7.776 + 10.020, and 75.024 + 2 x 73.200 + 7.968 plus a 2.268 um north margin
+die                 483.624 um x 229.770 um         20.004 + 4 x 107.568 + 3 x 7.776 + 10.020, and 75.024 + 2 x 72.384 + 7.968 plus a 2.010 um north margin
 ==================  ==============================  ==================================================
 
 The channels hold nets that join facing pins on one track, so the sizes are set
