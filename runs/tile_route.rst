@@ -9,7 +9,9 @@ routing (``make tile-route``) and the final database (``make tile-final``).
 KLayout, ``make tile-routed-views`` writes the abstract and the timing views
 of the routed tile, and ``make tile-signoff`` runs the whole sign-off. As
 before, a stage runs again only when the content of one of its inputs
-changes. None of these targets is part of CI, which still ends at placement.
+changes. CI runs the clock tree, routing and final stages too, since the
+top's placement takes the routed tile's views, but not the GDS or the
+sign-off.
 
 The run below is on the RTL with the pipelined filter and the carry-save
 partial sums. With it the netlist is 21,395 cells after synthesis, and the

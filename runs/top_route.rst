@@ -7,12 +7,12 @@ the clock trees (``make top-cts``), routing (``make top-route``) and the final
 database (``make top-final``). ``make top-gds`` streams the final DEF in
 KLayout with the kit's cell layouts and the tile's own GDS, and ``make
 top-clock`` and ``make top-clock-final`` measure the clock across the
-hierarchy. None of these is part of CI, which still ends at placement.
+hierarchy. None of these is part of CI, which ends with the top's placement.
 
 The tile views are now those of the routed tile (``build/flow_tile/routed_views``,
-make variable ``TOP_TILE_VIEWS``). The routed tile is 106.704 um x 71.856 um,
+make variable ``TOP_TILE_VIEWS``). The routed tile is 107.568 um x 72.384 um,
 so the floorplan script, which derives everything from the tile, gives a die
-of 480.168 um x 228.960 um. Its clock pin has a load of 2.9 fF and a tree of
+of 483.624 um x 229.770 um. Its clock pin has a load of 2.9 fF and a tree of
 152 ps to 224 ps behind it at SS, where the placed view had 637 fF and none.
 Every figure below is from the last run of the stages with the files of the
 commit that adds this record, unless a line says otherwise.
@@ -222,8 +222,9 @@ Not run or open
 - The skew across the hierarchy is 64 ps at SS on sign-off's parasitics, but
   85.7 ps on the flow's own extraction, so its margin to the 100 ps limit
   depends on the extraction.
-- The die follows the routed tile and is now 480.168 um x 228.960 um; the
-  specification and the integration notes still give 487.080 um x 231.660 um.
+- The die follows the routed tile, whose size follows its netlist, so each
+  change of the tile's RTL moves the die a little (487.080 um x 231.660 um
+  at the first placement, 483.624 um x 229.770 um now).
 - The tiles' scan outputs still have no timing arcs in their views, so
   ``scan_out`` is untimed.
 - The copies of clock gates come from the layout and are not yet in an
