@@ -69,3 +69,23 @@ reached by that run.
      - -
      - -
      - -
+   * - tile_route
+     - tile
+     - ``a77eeec``
+     - final, whole sign-off (OPEN on the record alone, which was then written)
+     - +33.6 ps (sign-off)
+     - 0
+     - +7.6 ps at FF (sign-off)
+     - none
+     - 0 router markers, sign-off drc passes
+     - 7,786 um2 die, 3,871.7 um2 cells, 53%
+   * - top_route
+     - top
+     - ``a0cf84a``
+     - final and GDS, sign-off slack and electrical groups
+     - +58.8 ps (sign-off)
+     - 0
+     - +2.8 ps (sign-off)
+     - none short of tracks
+     - 0 router markers, deck not run
+     - 483.624 x 229.770 um, 30,919 cells
