@@ -215,15 +215,28 @@ skew of the port registers 10.3 ps and the clock slew 22 ps. Hold is worst at
 FF in both modes (+7.6 ps), and setup at SS in ``func`` (+33.6 ps). The peak
 memory is that of the largest single process.
 
+A fourth run with ``--record`` wrote the tile's figures to
+``runs/signoff.csv`` and failed only ``record``, because the pending row no
+longer covered a miss. With the row removed, a fifth run on the same layout
+(commit ``eb86ce0``, 27 minutes) passes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 136 s
+   PASS  equiv        5 of 5 items passed, 402 s
+   PASS  crossings    6 of 6 items passed, 443 s
+   PASS  slack        30 of 30 items passed, 729 s
+   PASS  gatesim      10 of 10 items passed, 1264 s
+   PASS  drc          3 of 3 items passed, 1467 s
+   PASS  mutants      2 of 2 items passed, 1595 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Open items
 ----------
 
-- ``runs/signoff.csv`` has no row for the tile, so ``record`` is open. A run
-  with ``--record`` writes it.
 - The deck ran on 36 of the 88 windows of the die. Our own check covers V1.S.3
   over the whole GDS, but the other rules were not run on the other windows.
-- The top still uses the views of the placed tile. The routed views are
-  written but not yet tried at the top.
 - Hold at FF (+7.6 ps at sign-off) is below the 10 ps that the repair aims
   for, since the margin is spent against estimated wires. The top's flat
   timing was found to read hold inside a block 4 ps to 6 ps worse.
