@@ -24,6 +24,11 @@ run_pnr = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
 # XNOR cells lack timing groups of the slow corner's.
 PNR_LIBRARY_NOTES = STA-1122
 
+# Messages with which place and route refuses a macro off the legal sites and
+# a supply net without a connection to its pins
+PNR_ILLEGAL_MACRO = ERROR DPL-0033
+PNR_UNCONNECTED_SUPPLY = ERROR PSM-0069
+
 # Procs of the layout scripts that use the place-and-route tool's own commands
 PNR_HOOKS = tools/layout_hooks.tcl
 
