@@ -193,11 +193,11 @@ tile-faults: $(tile_scan) $(tile_place).odb flow/common/faults.tcl scripts/check
 	FLOW_MACRO_LEF=$(PLATFORM_DIR)/lef/fakeram_256x64.lef FLOW_MACRO=fakeram_256x64 \
 	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/macro_fault.log)
 	! $(call stage_env,tile,$(tile_faults)/macro.odb,$(tile_faults),$(tile_sdc)) $(call tile_place_run,macro)
-	$(call refused,macro,ERROR DPL-0033)
+	$(call refused,macro,$(PNR_ILLEGAL_MACRO))
 	FLOW_FAULT=supply FLOW_INPUT=$(tile_scan) FLOW_OUTPUT=$(tile_faults)/supply.odb \
 	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/supply_fault.log)
 	! $(call stage_env,tile,$(tile_faults)/supply.odb,$(tile_faults),$(tile_sdc)) $(call tile_place_run,supply)
-	$(call refused,supply,ERROR PSM-0069)
+	$(call refused,supply,$(PNR_UNCONNECTED_SUPPLY))
 	awk '/^ *- ring_out \+ NET/ { found = 1 } found && /FIXED/ { $$4 += 48; found = 0 } { print }' \
 	  $(tile_place).def > $(tile_faults)/moved_pin.def
 	! $(call tile_check_run,moved_pin)
