@@ -535,6 +535,46 @@ foreach inst [$block getInsts] {
 check sram {$srams == 8} "$srams instances of $sram_master, not 8"
 
 # Routing layers
+# Scan: every flop of the top carries scan, and each of the top's own
+# chains ends, through buffers alone, on a scan flop at its scan_out port
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  }
+  if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+    incr flops
+  }
+}
+note "[expr {$flops - $scan_flops}] of $flops flops without scan"
+check scan {$flops > 0 && $scan_flops == $flops} "[expr {$flops - $scan_flops}] of $flops flops carry no scan"
+for {set chain 5} {$chain <= 9} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set end ""
+  while {$net ne "NULL" && $end eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match SDF* $master]} {
+      set end [[$driver getInst] getName]
+    } elseif {[string match BUF* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  check scan {$end ne ""} "scan_out\[$chain\] is not driven by a chain of scan flops"
+}
+
 # Signals stay on M1 to M7 and the supply mesh lies on M8 and M9.
 set supply_found [dict create]
 foreach net [$block getNets] {

@@ -23,7 +23,8 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   read_spef $::env(FLOW_SPEF)
   set wires "the parasitics of [file tail $::env(FLOW_SPEF)]"
 } elseif {$routed eq "1"} {
-  extract_parasitics -ext_model_file [flow_setting FLOW_PLATFORM]/rcx_patterns.rules
+  file mkdir [file dirname [flow_setting FLOW_INPUT]]/clock_parasitics
+  read_extracted_wires [file dirname [flow_setting FLOW_INPUT]]/clock_parasitics/[flow_setting FLOW_CORNER].spef
   set wires "extracted wires"
 } elseif {$routed eq "global"} {
   set_wire_rc -clock -layer M5

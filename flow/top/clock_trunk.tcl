@@ -70,9 +70,13 @@ proc register_leaf_nets {clock_port} {
   return $leaves
 }
 
-# Each detached pin joins the leaf net of the register tree whose driver
-# is nearest to the pin, so the SRAM is clocked with the flops around it.
-proc hang_macro_clocks {detached} {
+# Each detached pin gets a buffer of its own, fed from the net that feeds
+# the leaf driver nearest to the pin, so the SRAM is clocked level with the
+# flops around it. Hung on the leaf net itself, the SRAM's pin and the wire
+# to it took a small leaf driver to 78 ps of slew at the typical corner.
+proc hang_macro_clocks {detached buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
   set leaves [dict create]
   foreach entry $detached {
     lassign $entry iterm clock_net
@@ -84,13 +88,13 @@ proc hang_macro_clocks {detached} {
     set best_distance ""
     foreach net [dict get $leaves $clock_net] {
       foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
+        if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
           continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-          set best $net
+          set best $driver
           set best_distance $distance
         }
       }
@@ -98,8 +102,23 @@ proc hang_macro_clocks {detached} {
     if {$best eq ""} {
       error "clock: no register tree of $clock_net near [pin_name $iterm]"
     }
-    $iterm connect $best
-    puts "clock: [pin_name $iterm] on [$best getName], driver [format %.1f [microns $best_distance]] um away"
+    set feed [[[$best getInst] findITerm A] getNet]
+    set name clock_macro_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+    set buffer [odb::dbInst_create $block $master $name]
+    set macro_box [[$iterm getInst] getBBox]
+    if {2 * $x < [$macro_box xMin] + [$macro_box xMax]} {
+      set buffer_x [expr {[$macro_box xMin] - 2 * [$master getWidth]}]
+    } else {
+      set buffer_x [expr {[$macro_box xMax] + [$master getWidth]}]
+    }
+    $buffer setLocation $buffer_x [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "clock: [pin_name $iterm] on $name, fed beside [[$best getInst] getName] [format %.1f [microns $best_distance]] um away"
   }
 }
 

@@ -48,7 +48,7 @@ build_clock_trunk clk_core $tile_master $strip_y $channel_y \
 clock_tree_synthesis -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[tool_options clock_tree]
-hang_macro_clocks $srams
+hang_macro_clocks $srams $clock_macro_buffer
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which exists

@@ -172,6 +172,27 @@ switch $fault {
       }
     }
   }
+  plain {
+    # One scan flop goes back to its plain master.
+    foreach inst [$block getInsts] {
+      if {[regexp {^SDFH(x[0-9]+_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> suffix]} {
+        set nets {}
+        foreach pin {D CLK QN} {
+          dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        set name [$inst getName]
+        set location [$inst getLocation]
+        odb::dbInst_destroy $inst
+        set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQN$suffix] $name]
+        $plain setLocation {*}$location
+        $plain setPlacementStatus PLACED
+        dict for {pin net} $nets {
+          [$plain findITerm $pin] connect $net
+        }
+        break
+      }
+    }
+  }
   routed -
   jog -
   late {

@@ -3,10 +3,13 @@
 source flow/common/setup.tcl
 source flow/top/settings.tcl
 source flow/top/constraints.tcl
+source flow/top/fences.tcl
 source [flow_setting FLOW_TOOL_HOOKS]
 
 open_stage
 read_built_constraints
+
+claim_fence_strays
 
 # Every row filled, so that the wells and rails run unbroken
 filler_placement $filler_masters
@@ -22,9 +25,6 @@ set base [flow_setting FLOW_OUT_DIR]/[flow_setting FLOW_DESIGN]
 write_verilog -remove_cells [concat $tap_master $filler_masters] $base.v
 save_stage
 
-# This extraction reads the clock and the hold paths much faster than
-# sign-off's own (clock insertion 357 ps against 544 ps at SS), so these
-# reports are a first look only.
-extract_parasitics -ext_model_file [flow_setting FLOW_PLATFORM]/rcx_patterns.rules
-write_spef $base.spef
+# The timer sees extracted wires only once they are read back from a SPEF
+read_extracted_wires $base.spef
 source flow/top/reports.tcl

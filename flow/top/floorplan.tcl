@@ -417,8 +417,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Each element, bsum_in and bsum_out pin has its register next to it. Their
 # other ends would pull them far into the strip, so fences along the south
 # edge hold the element registers and the beam registers, each over the span
-# of its pins and as many rows deep as half full takes. A gate between a pin
-# and its register goes into the fence too.
+# of its pins and as many rows deep as half full takes, with the registers
+# counted as the scan flops that replace them. A gate between a pin and its
+# register goes into the fence too.
 set registers [dict create]
 foreach inst [all_registers -cells] {
   dict set registers [sta::sta_to_db_inst $inst] 1
@@ -506,12 +507,34 @@ proc bus_fences {prefix names} {
   return $fences
 }
 
+# Where the element bus ends and the beam bus begins, the two outer fences
+# meet halfway as well
+set spans {}
 foreach {fence names x_low x_high} [concat [bus_fences element_registers $element_pins] \
     [bus_fences beam_registers $beam_pins]] {
+  lappend spans [list $fence $names $x_low $x_high]
+}
+set spans [lsort -integer -index 2 $spans]
+for {set k 1} {$k < [llength $spans]} {incr k} {
+  set west_high [lindex $spans [expr {$k - 1}] 3]
+  set east_low [lindex $spans $k 2]
+  if {$west_high > $east_low} {
+    set middle [expr {($west_high + $east_low) / 2}]
+    lset spans [expr {$k - 1}] 3 $middle
+    lset spans $k 2 $middle
+  }
+}
+
+foreach {fence names x_low x_high} [concat {*}$spans] {
   set cells [lindex [pin_cells $names] 0]
   set area 0.0
   foreach inst $cells {
-    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set rows [expr {max(2, int(ceil($area / $fence_fill / ($x_high - $x_low) / $row_height)))}]
   set y_low [$core yMin]

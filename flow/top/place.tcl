@@ -107,6 +107,9 @@ repair_for_limits_only
 # links gave a chain of small buffers every 40 um.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# The top's own scan chains along the placed flops
+source flow/top/stitch.tcl
+
 # Buffers at the ports, ahead of the repeaters, so that a long way from a
 # port's buffer to its register is a long link too
 buffer_ports

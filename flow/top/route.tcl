@@ -31,7 +31,7 @@ utl::redirectFileEnd
 # guard any more; the repeaters still keep their places.
 set repeaters [get_cells repeater*]
 set_dont_touch $repeaters
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

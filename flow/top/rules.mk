@@ -41,10 +41,12 @@ $(top_build)/synth/ttd_tile_box.sv: $(TOP_TILE_LEF) flow/top/tile_box.tcl
 $(eval $(call synth_rules,top))
 $(eval $(call stage_rules,top,floorplan,$(top_build)/synth/$(top_design).v))
 $(eval $(call stage_rules,top,pdn,$(top_build)/floorplan/$(top_design).odb))
-$(eval $(call stage_rules,top,place,$(top_build)/pdn/$(top_design).odb))
+$(eval $(call stage_rules,top,scan,$(top_build)/pdn/$(top_design).odb))
+$(eval $(call stage_rules,top,place,$(top_build)/scan/$(top_design).odb))
 
-# Placement plans the repeaters of the long links with scripts of its own
-$(top_build)/place/inputs.sha: flow/top/repeaters.tcl $(PNR_HOOKS)
+# Placement stitches the top's own scan chains and plans the repeaters of
+# the long links with scripts of its own
+$(top_build)/place/inputs.sha: flow/top/stitch.tcl flow/top/repeaters.tcl $(PNR_HOOKS)
 
 # Clock trees, routing and the final database, each a stage as above. From
 # the trees on, hold is repaired and reported at the fast corner as well.
@@ -52,7 +54,7 @@ $(eval $(call stage_rules,top,cts,$(top_place).odb))
 $(eval $(call stage_rules,top,route,$(top_build)/cts/$(top_design).odb))
 $(eval $(call stage_rules,top,final,$(top_build)/route/$(top_design).odb))
 $(foreach stage,cts route final,$(top_build)/$(stage)/inputs.sha): flow/top/reports.tcl flow/top/repeaters.tcl \
-  flow/top/clock_trunk.tcl flow/top/constraints.tcl $(PNR_HOOKS) $(top_fast_libs) $(top_clock_libs) $(top_clock_fast_libs)
+  flow/top/clock_trunk.tcl flow/top/constraints.tcl flow/top/fences.tcl $(PNR_HOOKS) $(top_fast_libs) $(top_clock_libs) $(top_clock_fast_libs)
 $(foreach stage,place cts route final,$(top_build)/$(stage)/$(top_design).odb): private export FLOW_TOOL_HOOKS = $(PNR_HOOKS)
 $(foreach stage,cts route final,$(top_build)/$(stage)/$(top_design).odb): private top_libs += $(top_clock_libs)
 $(foreach stage,cts route final,$(top_build)/$(stage)/$(top_design).odb): private export FLOW_FAST_LIBS = \
@@ -64,6 +66,14 @@ top-check: $(top_place).odb scripts/check_channels.tcl
 	$(call run_pnr,scripts/check_channels.tcl,$(top_build)/place/check_channels.log)
 	@grep -h 'channels:' $(top_build)/place/check_channels.log
 .PHONY: top-check
+
+# The same on the routed top, where every channel-crossing net has to run
+# straight between its facing pins on one track
+top-check-routed: $(top_build)/final/$(top_design).odb scripts/check_channels.tcl
+	FLOW_ROUTED=1 FLOW_DEF=$(top_build)/final/$(top_design).def FLOW_LEFS="$(top_lefs)" \
+	$(call run_pnr,scripts/check_channels.tcl,$(top_build)/final/check_channels.log)
+	@grep -h 'channels:' $(top_build)/final/check_channels.log
+.PHONY: top-check-routed
 
 # Placed top at the fast corner, with the tiles' fast views
 top-fast: $(top_build)/place/timing_fast.rpt
@@ -85,7 +95,7 @@ $(top_build)/place/top_place.png: $(top_place).odb flow/top/image.tcl
 # message; the routed stand-in without a fault has to pass
 top_faults = build/flow_top/faults
 top_fault_list = channel:channel mirror:orientation shift:aligned sram:sram pins:south_order mesh:supply \
-  jog:straight late:arrival
+  jog:straight late:arrival plain:scan
 top-faults: $(top_place).odb flow/top/faults.tcl scripts/check_channels.tcl
 	rm -rf $(top_faults) && mkdir -p $(top_faults)
 	for pair in routed:PASS $(top_fault_list); do \

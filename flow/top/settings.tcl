@@ -41,6 +41,12 @@ set m7_strap_pitch 10.24
 set mesh_width 1.6
 set mesh_pitch 10.0
 
+# Scan: the top's own chains follow the tiles' five on the scan ports
+set scan_chains {clk_core 4 ring_clk 1}
+set scan_first_chain 5
+set scan_column 2.0
+set sync_pattern {*_sync.stage*}
+
 # Placement
 set place_density 0.55
 set setup_margin 10
@@ -73,11 +79,13 @@ set clock_tile_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_only_cells {*_ASAP7_75t_L}
 set clock_cluster_size 20
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_diameter 30
 set cts_setup_margin 10
 # Hold is repaired at both corners with this much in hand (ps), for the
 # step from global routes to extracted wires, with these delay cells
-set hold_margin 5
+set hold_margin 10
 set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # Routing
@@ -86,6 +94,9 @@ set route_adjustment 0.25
 set route_bottom M1
 set route_top M7
 set route_setup_margin 5
+# Slew is repaired on global routes to 10% under the limits: the scan
+# enable's fan-out buffers came out 3% over them on sign-off's extraction
+set route_slew_margin 10
 set route_cleanups 2
 
 # Final
