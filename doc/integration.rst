@@ -138,7 +138,11 @@ Scan
 
 ``scan_en`` is 0 in mission mode and 1 in scan shift. No chain mixes clocks.
 The tile's chains are stitched through the cascade from tile 0 to tile 7 on
-facing pins. Until the flow stitches the chains, ``scan_out`` is driven low.
+facing pins. Every stage is a scan flop whose only output is inverted, so a
+chain of odd length hands out the complement of what went in. Scan shift
+leaves every register, the active matrices and coarse delays too, in an
+arbitrary state, so the chip applies a core reset and a ring reset, and
+loads the ring again, before it returns to mission mode.
 
 =========  ==============  ==============================================
 chain      clock           content
