@@ -276,6 +276,36 @@ coarse delays at the sample that matches its tile's place in the cascade.
 Requests less than 32 cycles after an accepted one are refused. The cycle
 rules are in the interface specification, section Beam switch.
 
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal that passes between ``clk_core`` and ``ring_clk`` leaves a
+register and is either synchronized in two stages or held still by a busy flag
+while the other domain takes it.
+
+=========================================  ============  =============================================
+signal                                     taken on      made safe by
+=========================================  ============  =============================================
+top status toggles                         ``ring_clk``  synchronizers in the top's ring segment
+``ready`` (early flag low, ring loaded)    ``clk_core``  synchronizer in the beam-switch sequencer
+late busy flag                             ``clk_core``  synchronizer in each tile
+shadow coarse delays                       ``clk_core``  held by the early busy flag
+shadow matrix                              ``clk_core``  held by the late busy flag (inside the tile)
+tile ``ready`` and ``swap_toggle``         ``ring_clk``  synchronizers in each tile
+=========================================  ============  =============================================
+
+The feeders take the shadow coarse delays without a synchronizer. Their active
+delays load only when the swap pulse of an accepted request opens their clock
+gate, and feeder 7 loads 18 or 19 cycles after the accept. The accept comes at
+most about 3 ns after ``ready`` falls, which happens at the ring edge at which
+the early flag rises. The shadow first shifts 80 ns after that edge, so the
+last feeder has loaded with more than 55 ns to spare.
+
+In scan shift every scan flop loads its scan input, so the path from the
+shadow into the active delays captures nothing, and no chain mixes the two
+clocks. Scan shift leaves the active delays undefined until a core reset sets
+them to ``D_MIN``. The SRAMs stay disabled while ``scan_en`` is high.
+
 Partitions and floorplan
 ------------------------
 

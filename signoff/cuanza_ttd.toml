@@ -37,6 +37,36 @@ scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]
 reason = "core and ring resets from the chip's reset controller, asynchronous to both clocks"
 
+# Core status toggles into the top's read-only ring positions
+[[crossing]]
+scheme = "synchroniser"
+from = ["pins.phase_error_toggle", "switch_sequencer.accepted_toggle", "switch_sequencer.refused_toggle"]
+to = ["ring_segment.phase_error_sync.stage[0]", "ring_segment.accepted_sync.stage[0]", "ring_segment.refused_sync.stage[0]"]
+reason = "each status is a toggle register on clk_core that flips once per event and goes straight into its own two-stage synchronizer on ring_clk"
+
+# Ring ready into the beam-switch sequencer
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_front.ready"]
+to = ["switch_sequencer.ready_sync.stage[0]"]
+reason = "ready is a ring_clk register (early busy flag low and ring loaded) that goes straight into a two-stage synchronizer on clk_core, and the sequencer accepts a request only on the synchronized value"
+
+# Late busy flag into the tiles. The synchronizer sits inside the hardened
+# tile, where this check cannot look; the tile's own sign-off verifies it.
+[[crossing]]
+scheme = "other"
+from = ["ring_front.busy_late"]
+to = ["tile_*.ring_busy"]
+reason = "busy_late is a ring_clk register wired to every tile's ring_busy pin, the upper tiles through the lower tiles' feedthroughs. Inside the tile it passes a two-stage synchronizer on clk_core (matrix.busy_sync) before it gates the matrix load, and is otherwise used only by the status positions, which run on ring_clk."
+
+# Shadow coarse delays into the feeders' active delays, mission mode
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["ring_segment.shadow"]
+to = ["feeder_*.delay_active"]
+reason = "the active delays load only when the swap pulse opens their clock gate, and a swap is accepted only while the synchronized ready flag is high. Ready falls at the ring edge at which the early busy flag rises, and the shadow first shifts four ring_clk edges (80 ns) later. Every feeder has loaded 19 clk_core cycles after the accept, which comes at most three cycles after ready fell, so the shadow is held still by the early busy flag for more than 55 ns beyond the last load."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
