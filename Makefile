@@ -68,9 +68,11 @@ endef
 
 include flow/tile/rules.mk
 include flow/top/rules.mk
+include flow/flat.mk
 include flow/sim_tile.mk
 include flow/sim.mk
 include flow/reset.mk
+include flow/scan_sim.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
