@@ -143,6 +143,7 @@ module feeder
 
   ram_256x64 ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (write_request || read_request),
     .write      (write_request),
     .address    (write_request ? {write_element, write_block}
