@@ -460,7 +460,8 @@ note "[llength $south] south pins, [llength $west] west pins"
 
 # SRAM orientations
 # The walk from each SRAM's read data reaches its tile's feed (lower tile) or
-# feedthrough (upper tile). The lower feeder's SRAM faces west (R0), the
+# feedthrough (upper tile). It keeps off the scan inputs, through which the
+# chains would lead it to other feeders. The lower feeder's SRAM faces west (R0), the
 # upper's east (MY), under their column and below the lower row.
 proc sram_owner {sram} {
   set nets {}
@@ -476,7 +477,7 @@ proc sram_owner {sram} {
     foreach net $nets {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+        if {![$iterm isInputSignal] || [dict exists $seen $inst] || [[$iterm getMTerm] getName] in {SI SE}} {
           continue
         }
         if {[is_tile $inst]} {
@@ -536,7 +537,8 @@ check sram {$srams == 8} "$srams instances of $sram_master, not 8"
 
 # Routing layers
 # Scan: every flop of the top carries scan, and each of the top's own
-# chains ends, through buffers alone, on a scan flop at its scan_out port
+# chains ends on a scan flop, through buffers, inverters and delay cells
+# alone, at its scan_out port
 set flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -566,7 +568,7 @@ for {set chain 5} {$chain <= 9} {incr chain} {
     set master [[[$driver getInst] getMaster] getName]
     if {[string match SDF* $master]} {
       set end [[$driver getInst] getName]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set net [[[$driver getInst] findITerm A] getNet]
     } else {
       break
