@@ -124,8 +124,12 @@ package reference_pkg;
     return value;
   endfunction
 
+  // The base goes into a variable first. With line coverage on, Verilator 5.046
+  // gets a part-select wrong whose base calls a function with a branch, and
+  // every tile then read the same matrix.
   function automatic matrix_t shadow_matrix(ring_vector_t ring, int tile);
-    return ring[segment_base(tile) + 2 +: MATRIX_BITS];
+    int first = segment_base(tile) + 2;
+    return ring[first +: MATRIX_BITS];
   endfunction
 
   function automatic int matrix_tap(matrix_t matrix, int local_index, int beam);
