@@ -276,12 +276,28 @@ module feeder
   end
 
   // Checks
+  // They start after the first reset that holds for ARMING_CYCLES samples.
+  // From a random start the top's reset tree brings up to six samples of old
+  // state to rst_n, and a low among them would start the checks on unknown
+  // state. Only the assertions read these registers, so synthesis drops them.
+  localparam int ARMING_CYCLES = 7;
+
+  logic [ARMING_CYCLES-1:0] reset_history = '1;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[ARMING_CYCLES-2:0], rst_n};
+    if (reset_history == '0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // One macro access per cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_request && read_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(write_request && read_request));
 
   // A read comes after its block was written since the lock and before the
   // block 64 later overwrites it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     read_request |-> read_delay >= D_MIN && read_delay <= D_MAX
                      && (count_wrapped || sample_count[COUNT_WIDTH-1:2] >= read_delay[DELAY_WIDTH-1:2]));
 

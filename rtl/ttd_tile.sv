@@ -151,14 +151,41 @@ module ttd_tile
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Checks
+  // Each starts after the first reset of its domain that holds for
+  // ARMING_CYCLES samples. From a random start the top's reset tree brings up
+  // to six samples of old state to reset_n, and a low among them would start
+  // the checks while the tile's inputs are still unknown. Only the assertions
+  // read these registers, so synthesis drops them.
+  localparam int ARMING_CYCLES = 7;
+
+  logic [ARMING_CYCLES-1:0] core_reset_history = '1;
+  logic [ARMING_CYCLES-1:0] ring_reset_history = '1;
+  logic core_checks_on = 1'b0;
+  logic ring_checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_history <= {core_reset_history[ARMING_CYCLES-2:0], reset_n};
+    if (core_reset_history == '0) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_history <= {ring_reset_history[ARMING_CYCLES-2:0], ring_reset_n};
+    if (ring_reset_history == '0) begin
+      ring_checks_on <= 1'b1;
+    end
+  end
+
   // Both words of a sample see one window and one matrix
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !core_checks_on)
     ($past(reset_n) && !$past(bsum_in_odd) && bsum_in_odd) |-> ($stable(window) && $stable(active)));
 
   // Feeds come with odd words
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) feed_valid |-> bsum_in_odd);
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !core_checks_on) feed_valid |-> bsum_in_odd);
 
   // The segment shifts only under the late busy flag, which keeps matrix loads off a moving shadow
-  assert property (@(posedge ring_clk) disable iff (ring_reset_n !== 1'b1) ring_en |-> ring_busy);
+  assert property (@(posedge ring_clk) disable iff (ring_reset_n !== 1'b1 || !ring_checks_on) ring_en |-> ring_busy);
 
 endmodule

@@ -9,6 +9,7 @@ module cuanza_ttd_tb;
   // each other. In the middle of a burst only the shift register moves, so we
   // run the ring clock faster there to keep the runs short; the first and last
   // SLOW_BITS bits of every burst and all idle cycles keep the nominal period.
+  // With +ring_period_ns=P every ring cycle takes P instead, for power.
   localparam real RING_PERIOD = 20.064;
   localparam real FAST_RING_PERIOD = 1.0;
   localparam real RING_PHASE = 0.37;
@@ -248,6 +249,8 @@ module cuanza_ttd_tb;
     ring_entry_t entries[$];
     int pause_at[$];
     int pause_length = 0;
+    real period = RING_PERIOD;
+    real fast_period = FAST_RING_PERIOD;
 
     function void idle(int cycles);
       ring_entry_t entry = '{reset: 0, fast: 0, en: 0, data: 0};
@@ -278,8 +281,8 @@ module cuanza_ttd_tb;
 
     function real period_of(int j);
       if (j < entries.size() && entries[j].fast)
-        return FAST_RING_PERIOD;
-      return RING_PERIOD;
+        return fast_period;
+      return period;
     endfunction
 
     // Time of the edge that samples entry j, given the time of the next falling edge
@@ -591,7 +594,7 @@ module cuanza_ttd_tb;
       entry.data = 1'($urandom_range(1));
       if (ring.entries.size() > 0)
         entry = ring.entries.pop_front();
-      ring_half = (entry.fast ? FAST_RING_PERIOD : RING_PERIOD) / 2;
+      ring_half = (entry.fast ? ring.fast_period : ring.period) / 2;
       ring_next_edge = $realtime + ring_half;
       ring_tick(entry);
       #(ring_half) ring_clk = 1'b1;
@@ -1371,12 +1374,18 @@ module cuanza_ttd_tb;
 
   initial begin
     int seed;
+    real ring_period;
     chip_reference first;
 
     if ($value$plusargs("test=%s", test_name))
       ;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
+    if ($value$plusargs("ring_period_ns=%f", ring_period)) begin
+      ring.period = ring_period;
+      ring.fast_period = ring_period;
+      ring_half = ring_period / 2;
+    end
     if (!$value$plusargs("seed=%d", seed))
       seed = name_seed(test_name);
     void'($urandom(seed));
@@ -1393,7 +1402,7 @@ module cuanza_ttd_tb;
       run_core_clock();
       run_ring_clock();
       begin
-        #(WATCHDOG_NS);
+        #(WATCHDOG_NS * ring.fast_period / FAST_RING_PERIOD);
         $display("BENCH FAIL %s: watchdog at %0.1f us", test_name, $realtime / 1000.0);
         $fatal(1, "watchdog");
       end

@@ -531,8 +531,9 @@ module ttd_tile_tb;
     return c;
   endfunction
 
+  // Both resets last long enough to start the tile's own checks
   task automatic power_up();
-    ring_plan.reset(4, 1, 0);
+    ring_plan.reset(8, 1, 0);
     ring_plan.idle(2, 1);
     core_wait_until(30);
     rst_drive = 1;
