@@ -78,8 +78,8 @@ include flow/scan_sim.mk
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# RTL, bench and mutants of each level through sign-off's function group
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# RTL, bench, coverage and mutants of each level through sign-off's function group
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/function/$* \
 	  > build/function-$*.log 2>&1; status=$$?; tail -n 40 build/function-$*.log; exit $$status

@@ -72,12 +72,136 @@ ring_readback   whole segments in and out, paused bursts
 limits          saturation, rounding half up, sums wrapping up and down
 ==============  =====================================================================
 
+Coverage
+--------
+
+Sign-off's coverage check builds each bench with Verilator's line coverage
+and runs every entry of the design description. Both benches reach every
+counted line and branch of their RTL, so no exclusion is listed. CI runs the
+check with each level's function group (``SIGNOFF_FUNCTION`` in the Makefile).
+
+=====  ==============  ==============  ==========
+level  lines           branches        check time
+=====  ==============  ==============  ==========
+top    334 of 334      101 of 101      256 s
+tile   144 of 144      41 of 41        75 s
+=====  ==============  ==============  ==========
+
+The figures come from ``signoff run signoff/cuanza_ttd.toml -j 4 --only
+lock,design,bench,coverage,mutants`` and the same command for
+``signoff/ttd_tile.toml``, as CI runs them. The top counts the tile's lines
+too. Sign-off runs the coverage check beside the others, so it costs CI
+little time. We ran each level's function group alone, with and without it.
+
+=====  ================  =============
+level  without coverage  with coverage
+=====  ================  =============
+top    611 s             683 s
+tile   284 s             268 s
+=====  ================  =============
+
+The top's group is the longest job of CI, so coverage should add a little
+over a minute to its 11 minutes.
+
+A reference model fault under line coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first coverage check of the top failed every one of the eleven runs,
+while the same runs passed in the bench check. In workload the first bad word
+came 33 cycles after the first accepted switch (cycle 3870)::
+
+  BENCH FAIL workload: cycle 3903 (input cycle 3883): bsum_out_valid 1 expected 1,
+  data 244a5/5d5c7 b1ea8/984ef ... expected 23fb9/5d6cf b1f69/98b46 ...
+
+The failing cycle did not move with Verilator's seed (1 to 6), so we looked
+for a difference between the two builds rather than a race. A build with
+tracing stopped on an internal error of Verilator 5.046, so we printed the
+feeder outputs, the cascade links and the model's steps every cycle from a
+build with and one without coverage. The design's words were the same in
+both, cycle for cycle, and the model's were not. At the accepted request
+``shadow_matrix()`` gave the same 320-bit word for all eight tiles. It took its part-select base from ``segment_base()``, which
+calls ``ring_order_of_tile()``, a function with a ``?:``. A test of a few lines
+that calls ``shadow_matrix()`` on a random ring image gets a wrong word for
+every tile in Verilator 5.046 with ``--coverage-line`` and the right one
+without it. With the base put into a variable first, both builds are right,
+and the model now does that. The tile model's one similar part-select calls
+``matrix_offset()``, which has no branch.
+
+With the fix the coverage build of the top passes all eleven runs with no
+``BENCH FAIL``, also from random start values (``+verilator+rand+reset+2``,
+seeds 2, 3 and 4), from all ones, with ``--x-initial 0`` and with two other
+stimulus seeds (``+seed=11`` and ``+seed=12``). From all ones and from seed 2
+the feeders' own assertions fail in the first 2 ns, before the reset has
+acted (see Weaknesses).
+
+==========================  ==========  ==========
+coverage check of the top   before      after
+==========================  ==========  ==========
+runs passing                0 of 11     11 of 11
+lines, branches             not read    100 %, 100 %
+==========================  ==========  ==========
+
+Power workload
+--------------
+
+Sign-off's power check runs the workload on the final netlist with
+``ring_clk`` at the func mode's period. The bench takes
+``+ring_period_ns=P``, which runs every ring cycle at ``P``, bursts included.
+Without it the runs keep the 1 ns middle of each burst. ``signoff/cuanza_ttd.toml``
+gives the power check ``test=workload +ring_period_ns=20``, and the check
+then passes its period items for both clocks::
+
+  period/ring_clk pass the workload test=workload +ring_period_ns=20 runs ring_clk
+  at 20 ns, and the mode func signs it off at 20 ns
+
+The run takes 61.5 us of simulated time instead of 7.7 us, 1.7 s in RTL and
+24 s on the final netlist. The whole power check took 490 s and gives
+82.5 mW (TT), of which 55.4 mW are the tiles and SRAMs.
+
+Tile checks from a random start
+-------------------------------
+
+Gate-level simulation runs the top's netlists with the tiles in RTL, from
+three random starts and from all ones. The tile's three assertions were
+disabled only while ``reset_n`` was not 1, and from such a start it reads 1 at
+the first edges, so the check that feeds come with odd words fired in tile 7
+at 1 ns in every run. A flag that waits for any low ``reset_n`` was not
+enough. From seed 2 the top's reset tree handed the tile a short low from its
+own start values, and the check fired at 4 ns on the final netlist.
+
+The checks now start after the first reset of their domain that holds for
+seven samples. The top's reset path to a tile's ``reset_n`` has six registers,
+so a random start can show at most six low samples before the pin's own
+value arrives. The history and flag registers have start values and only the
+assertions read them, so synthesis drops them; a tile synthesis before and
+after the change gave the same netlist, byte for byte. The tile bench now
+holds ``ring_rst_n`` for eight ring cycles at power-up, so that its ring check
+starts too.
+
+=========================================================  ============================================
+run                                                        result
+=========================================================  ============================================
+gate-level simulation, synthesized and final top           22 of 22 pass (11 runs, 4 starts each)
+top RTL bench, random starts (seeds 2 to 4) and all ones   no tile assertion fires, 11 of 11 pass
+tile 7 fed on even words (scratch copy of the top)         feed check fails at 309 ns, from every start
+``ring_busy`` of tile 7 tied low (scratch copy)            ring check fails at 412 ns, from every start
+tile bench with ``ring_busy`` held low (scratch copy)      ring check fails at 231 ns in all five runs
+=========================================================  ============================================
+
 Weaknesses
 ----------
 
 - The top bench runs ``ring_clk`` at 1 ns in the middle of each burst to keep
   the runs short. The first and last 12 bits of every burst and all idle time
   run at 20.064 ns, so every change of a busy flag is seen at the real period.
+  Only the power workload runs every ring cycle at 20 ns.
+- The power check averages over the whole workload run. At 20 ns the ring
+  load takes about 57 us of its 61.5 us, with traffic on all taps at index 0,
+  and the steady traffic after the switch only the last 4 us.
+- The feeders' assertions are disabled only while their reset is not 1, as
+  the tile's were. From all ones and from some random starts they fail in the
+  RTL in the first 2 ns, before any reset has acted. Gate-level simulation
+  runs the top as a netlist, so it does not see them.
 - A request within about three cycles of the early flag's change may go
   either way; the model allows both outcomes within 4 ns of the change.
 - The element latency is measured from an impulse at ``bsum_out``, with the

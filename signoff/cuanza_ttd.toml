@@ -72,3 +72,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout"
+
+# The bench runs the ring clock at 1 ns inside its bursts, so the power
+# workload asks for the func mode's ring period on every cycle
+[power]
+workload = "test=workload +ring_period_ns=20"
