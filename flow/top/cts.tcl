@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 source flow/top/constraints.tcl
 source flow/top/repeaters.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/fences.tcl
 source [flow_setting FLOW_TOOL_HOOKS]
 
 # The constraints were checked for gaps at placement
@@ -23,6 +24,11 @@ set_wire_rc -clock -layer M5
 set srams [detach_macro_clocks $sram_master clk]
 
 # clk_core trunk
+# Its channel branch stands in the middle channel, which is opened for it and
+# then kept clear again but for a window around each of its buffers
+foreach blockage [channel_keepouts] {
+  odb::dbBlockage_destroy $blockage
+}
 set block [ord::get_db_block]
 set row_ys {}
 foreach inst [$block getInsts] {
@@ -49,6 +55,7 @@ clock_tree_synthesis -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[tool_options clock_tree]
 hang_macro_clocks $srams $clock_macro_buffer
+keep_channel_clear [lmap cell [get_cells clock_*] {sta::sta_to_db_inst $cell}] $channel_window
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which exists

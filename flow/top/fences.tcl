@@ -59,3 +59,72 @@ proc claim_fence_strays {} {
   }
   puts "fences: $moved cells join the fence they stand in"
 }
+
+# Middle channel
+# The tile pins across the middle channel are joined by straight wires on
+# their own tracks. Cells in the channel, and their wires, took some of those
+# tracks and made five nets jog, so after global placement the channel keeps
+# out every cell but the clk_core trunk's. The floorplan marks the channel
+# with a soft blockage.
+proc middle_channel {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      return [$blockage getBBox]
+    }
+  }
+  error "fences: no soft blockage marks the middle channel"
+}
+
+proc channel_keepouts {} {
+  set block [ord::get_db_block]
+  set channel [middle_channel]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      if {[$box yMin] == [$channel yMin] && [$box yMax] == [$channel yMax]} {
+        lappend blockages $blockage
+      }
+    }
+  }
+  return $blockages
+}
+
+# Hard blockages over the channel but for windows around the given cells
+# and, exactly, around the fixed ones (the well taps), which may not lie
+# under a blockage. A tap's window is too narrow for any logic cell.
+proc keep_channel_clear {cells margin} {
+  set block [ord::get_db_block]
+  foreach blockage [channel_keepouts] {
+    odb::dbBlockage_destroy $blockage
+  }
+  set channel [middle_channel]
+  set windows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax] \
+        || [$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax]} {
+      continue
+    }
+    if {[$inst isFixed]} {
+      lappend windows [list [$box xMin] [$box xMax]]
+    } elseif {$inst in $cells} {
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+  }
+  set x [$channel xMin]
+  set pieces 0
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window low high
+    if {$low > $x} {
+      odb::dbBlockage_create $block $x [$channel yMin] $low [$channel yMax]
+      incr pieces
+    }
+    set x [expr {max($x, $high)}]
+  }
+  if {$x < [$channel xMax]} {
+    odb::dbBlockage_create $block $x [$channel yMin] [$channel xMax] [$channel yMax]
+    incr pieces
+  }
+  puts "fences: middle channel kept clear in $pieces pieces, with [llength $windows] windows for taps and the clock trunk"
+}

@@ -551,7 +551,8 @@ foreach {fence names x_low x_high} [concat {*}$spans] {
 
 # Placement blockages
 # Global placement keeps out of the middle channel, which the tile pins cross
-# on straight wires; buffers of the clock tree and repair may still go there.
+# on straight wires. From placement on a hard blockage keeps every cell but
+# the clk_core trunk's out of it (flow/top/fences.tcl).
 create_blockage -region [list [um $column_x] [um $lower_top] [um $east_edge] [um $upper_y]] -soft
 
 report_design_area

@@ -110,6 +110,10 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # The top's own scan chains along the placed flops
 source flow/top/stitch.tcl
 
+# From here on no cell goes into the middle channel
+source flow/top/fences.tcl
+keep_channel_clear {} 0
+
 # Buffers at the ports, ahead of the repeaters, so that a long way from a
 # port's buffer to its register is a long link too
 buffer_ports

@@ -46,7 +46,7 @@ $(eval $(call stage_rules,top,place,$(top_build)/scan/$(top_design).odb))
 
 # Placement stitches the top's own scan chains and plans the repeaters of
 # the long links with scripts of its own
-$(top_build)/place/inputs.sha: flow/top/stitch.tcl flow/top/repeaters.tcl $(PNR_HOOKS)
+$(top_build)/place/inputs.sha: flow/top/stitch.tcl flow/top/fences.tcl flow/top/repeaters.tcl $(PNR_HOOKS)
 
 # Clock trees, routing and the final database, each a stage as above. From
 # the trees on, hold is repaired and reported at the fast corner as well.

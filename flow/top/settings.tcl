@@ -81,6 +81,8 @@ set clock_only_cells {*_ASAP7_75t_L}
 set clock_cluster_size 20
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf
 set clock_macro_buffer BUFx8_ASAP7_75t_L
+# Room left beside each trunk buffer in the middle channel (dbu)
+set channel_window 1000
 set clock_cluster_diameter 30
 set cts_setup_margin 10
 # Hold is repaired at both corners with this much in hand (ps), for the

@@ -41,7 +41,11 @@ proc net_of {inst pin} {
   return $net
 }
 
-# Flops of every clock, split by height into chains of equal length
+# Flops of every clock, split by height into chains of equal length. Each
+# chain runs east through the lower half of its band and back west through
+# the upper half, so that it ends near its scan_out pin on the west edge: a
+# chain that ended on the east edge needed 450 um of repeaters back to the
+# pin, which missed the port budget of mission mode.
 set chains {}
 set seen 0
 foreach {clock count} $scan_chains {
@@ -49,7 +53,10 @@ foreach {clock count} $scan_chains {
   incr seen [llength $flops]
   set size [expr {int(ceil(double([llength $flops]) / $count))}]
   for {set k 0} {$k < $count} {incr k} {
-    lappend chains [snake [lrange $flops [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]]
+    set band [lrange $flops [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set half [expr {[llength $band] / 2}]
+    lappend chains [concat [snake [lrange $band 0 [expr {$half - 1}]]] \
+      [lreverse [snake [lrange $band $half end]]]]
   }
 }
 set scan_flops 0
