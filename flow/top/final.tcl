@@ -11,7 +11,12 @@ read_built_constraints
 
 claim_fence_strays
 
-# Every row filled, so that the wells and rails run unbroken
+# Every row filled, so that the wells and rails run unbroken. The middle
+# channel's blockages go first, since fillers keep out of them, which left
+# the wells of the trunk's buffers there without a tap.
+foreach blockage [channel_keepouts] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_masters
 check_placement -verbose
 connect_supplies
