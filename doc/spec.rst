@@ -419,3 +419,15 @@ hold buffers                    under 8% of tile cell area
 SLVT cells                      at most 25% of cells                                 RVT, then LVT, SLVT where needed
 static IR drop                  1% in the tile, 2% in the top                        3% per rail in all
 ==============================  ===================================================  =================================
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``a92837d``. Its last changes were
+asked for by failing runs: the SRAMs are held off while ``scan_en`` is high
+(the scan shift simulation of the routed top), and the checks in the tile and
+the feeders start after a first whole reset (sign-off's gate simulation from
+random starts). From here on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. A change asked for as
+an ECO leaves the frozen RTL as it is and comes as a patch with its own
+sign-off configuration.
