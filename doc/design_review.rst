@@ -6,9 +6,8 @@ working concrete cases through it. Rows R1 to R12 are the faults found then,
 and rows S1 to S5 the faults found in a second pass over the fixed plan. Each
 fix is described as it is now built and specified in the Cuanza-TTD interface
 specification. A status of "passes" means that the named test or check passed
-in sign-off's bench check of both levels or in the placement runs of both
-levels recorded under ``runs/``; "to run" means that it does not exist yet or
-needs a routed layout.
+in sign-off's bench check of both levels or in the layout runs of both levels
+recorded under ``runs/``; "fails" gives what failed and the record of it.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +49,9 @@ needs a routed layout.
        (``at_mean_arrival``), and the pin registers sit within sign-off's
        window around that mean.
      - sign-off port budgets and clock checks at the top, flat timing
-     - to run (routed top)
+     - passes on the routed top: sign-off's slack and clocks groups in both
+       modes, and flat timing in ``func`` (+14.4 ps setup at SS, +7.7 ps hold
+       at FF, ``runs/top_scan.rst``)
    * - R4
      - After a core reset alone, old history, windows and matrices went into
        valid sums for up to about 250 samples. At power-up an unwritten SRAM
@@ -90,7 +91,8 @@ needs a routed layout.
        0.432 um and the row step of the M4 pitch. M3 and M5 tracks start half a
        pitch from the origin at both levels.
      - the channel check on the placed top (facing pins on one track), and again on the routed top
-     - passes on the placed top; to run on the routed top
+     - passes on the placed top; fails on the routed top, where five of the
+       2,244 channel nets jog in the middle channel (``runs/top_scan.rst``)
    * - R8
      - With one fan-out stage, ``elem_valid`` reached the far feeders, about
        500 um away, a cycle after their samples, and live data was written as
@@ -121,7 +123,9 @@ needs a routed layout.
        ``shift``.
      - sign-off port budgets and clock checks at the top, flat timing, in
        mode ``shift``
-     - to run (routed top)
+     - passes on the routed top: sign-off's slack and clocks groups in
+       ``shift``, and flat timing in ``shift`` (+331.6 ps setup at SS,
+       +7.7 ps hold at FF)
    * - R12
      - Beams 0-7 reach each tile's adder one cycle off the chip's phase, so a
        tile that served beams 0-7 on the chip's even cycle added beam 8's taps
