@@ -169,12 +169,34 @@ constraints with ``ring_clk`` as a virtual clock. The annotation report
 alone did not notice the 86 port nets that the first fault drops, which
 is why the port nets are also looked up by name.
 
+The re-routed top
+-----------------
+
+The plain ``make top-flat`` then ran on the top with its own scan chains,
+first on the layout of commit ``750c13d`` and then on those of ``7aec4c2``
+and ``b536bdf``, which differ only in their fillers,
+with the tile's final database unchanged:
+
+============================  ==========  ==========  ==========  ==========
+``b536bdf``                   func SS     func FF     shift SS    shift FF
+============================  ==========  ==========  ==========  ==========
+setup overall                 +26.6 ps    +247.9 ps   +239.6 ps   +601.2 ps
+setup within the top          +62.4 ps    +299.4 ps   +429.1 ps   +646.6 ps
+hold overall                  +31.7 ps    +7.7 ps     +31.7 ps    +7.7 ps
+``clk_core`` insertion        514.3 ps    335.1 ps    514.3 ps    335.1 ps
+``clk_core`` skew             40.4 ps     37.7 ps     40.4 ps     37.7 ps
+============================  ==========  ==========  ==========  ==========
+
+On ``750c13d`` setup at SS was +14.4 ps overall, on a path from the end of
+a scan chain to its ``scan_out`` pin, insertion 514.1 ps and skew 47.3 ps.
+With the SRAM clock pins on buffers of their own the clock reaches the
+registers 21 ps sooner and spreads 26 ps less than on ``a0cf84a``. The worst
+setup path now lies inside ``tile_7`` and the worst hold path inside
+``tile_4``, both the tile's own.
+
 Not run or open
 ---------------
 
-- The re-routed top has not been timed, and ``make top-flat`` without the
-  saved copies was not run, since the tile's route database was missing from
-  the build folder at the time and make would have rebuilt both levels.
 - The typical corner, which sign-off also times, is not part of the target.
 - The tile's ring output loops back into its own feedthrough input on
   ``tile_2`` and ``tile_3``. Those two nets appear under two of the tile's

@@ -94,11 +94,13 @@ Now that the top's registers shift, the feeders' SRAM enable and write
 Nothing holds the SRAMs off while ``scan_en`` is high, so they are enabled
 with unknown controls until the top's chains are full, and with random
 controls after that. On silicon every shift then writes random words into
-the SRAMs. The usual cure is to gate the SRAM enable with ``scan_en`` in the
-RTL. Until the RTL or the model decides how shift should treat the SRAMs,
-the chip target fails for this reason alone.
+the SRAMs. The SRAM wrapper now ands the enable with ``not scan_en`` (commit
+``4257d16``), and on the top routed from that RTL, and again on the top of
+commits ``7aec4c2`` and ``b536bdf``, ``make top-scan-sim`` passes: all ten chains with the
+lengths above, no model check fails, and the simulator exits with 0
+(``scan shift: 8360 shifts, seed 1, 0 of 10 chains failed``).
 
-The simulation itself took 0.9 to 1.8 s for the tile (the machine was shared)
+The simulation itself took 0.9 to 1.8 s for the tile (other runs shared the machine)
 and 8.0 s and 11.6 to 13.7 s for the two chip layouts, with four threads. The whole tile
 target took 7.6 s from the routed database, and the chip's trace about 8 s.
 
