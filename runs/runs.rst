@@ -89,3 +89,43 @@ reached by that run.
      - none short of tracks
      - 0 router markers, deck not run
      - 483.624 x 229.770 um, 30,919 cells
+   * - top_scan
+     - top
+     - ``750c13d``
+     - final and GDS with the top's own chains, sign-off layout groups but DRC
+     - +25.3 ps (sign-off)
+     - 0
+     - +4.9 ps at FF (sign-off)
+     - none short of tracks
+     - 0 router markers, deck not finished
+     - 31,224 cells
+   * - top_scan
+     - top
+     - ``b536bdf``
+     - final and GDS, middle channel kept clear, whole sign-off
+     - +33.4 ps (flow extraction)
+     - 0
+     - +10.1 ps (flow extraction)
+     - none short of tracks
+     - 0 router markers
+     - 31,292 cells
+   * - flat_timing
+     - both
+     - ``b536bdf``
+     - flat timing of the routed top with the routed tiles
+     - +26.6 ps (flat)
+     - 0
+     - +7.7 ps at FF (flat)
+     - -
+     - -
+     - -
+   * - scan_sim
+     - both
+     - ``b536bdf``
+     - scan shift simulation of the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 of 10 chip chains and 5 of 5 tile chains shift
