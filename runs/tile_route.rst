@@ -232,13 +232,27 @@ longer covered a miss. With the row removed, a fifth run on the same layout
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+On the frozen RTL
+-----------------
+
+The RTL changes up to the freeze at ``a92837d`` touched the tile only in its
+checks, which synthesis drops, so the tile rebuilt from ``9da8efb`` is the
+same layout, with the same figures. Its whole sign-off ran again
+(``build/flow_tile/signoff_final``) and ends::
+
+   PASS  gatesim      10 of 10 items passed, 1770 s
+   PASS  drc          3 of 3 items passed, 1966 s
+   PASS  mutants      2 of 2 items passed, 2104 s
+   SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Open items
 ----------
 
 - The deck ran on 36 of the 88 windows of the die. Our own check covers V1.S.3
   over the whole GDS, but the other rules were not run on the other windows.
 - Hold at FF (+7.6 ps at sign-off) is below the 10 ps that the repair aims
-  for, since the margin is spent against estimated wires. The top's flat
-  timing was found to read hold inside a block 4 ps to 6 ps worse.
-- The chains are stitched and timed, but no test shifts a pattern through
-  them yet.
+  for, since the margin is spent against estimated wires. Flat timing of the
+  top reads the same hold inside the tiles as the tile alone
+  (``runs/flat_timing.rst``).
+- The chains shift correctly in simulation (``runs/scan_sim.rst``), without
+  delays.
