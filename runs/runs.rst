@@ -102,12 +102,12 @@ reached by that run.
    * - top_scan
      - top
      - ``b536bdf``
-     - final and GDS, middle channel kept clear, whole sign-off
-     - +33.4 ps (flow extraction)
+     - final and GDS, middle channel kept clear, whole sign-off (FAIL: DRC, IR, levels, record)
+     - +72.1 ps (sign-off)
      - 0
-     - +10.1 ps (flow extraction)
+     - +6.5 ps at FF (sign-off)
      - none short of tracks
-     - 0 router markers
+     - 0 router markers; sign-off DRC 476 M6.W.2 and 2 V0.M1.AUX.3
      - 31,292 cells
    * - flat_timing
      - both

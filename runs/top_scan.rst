@@ -173,3 +173,35 @@ them for the trunk's own drops to its buffers. Or the trunk's channel
 buffers move to where the vertical channels cross, and reach the upper
 tiles' clock pins on M6 and M7. The miss stands in ``signoff/pending``.
 
+
+Whole sign-off of b536bdf
+-------------------------
+
+``signoff run signoff/cuanza_ttd.toml -j 6`` into
+``build/flow_top/signoff_final`` took 75 minutes, most of it DRC on 226
+windows. It ends::
+
+    OPEN  ir           0 of 2 items passed, 2110 s
+    PASS  clocks       16 of 16 items passed, 2317 s
+    PASS  routing      6 of 6 items passed, 2689 s
+    PASS  mutants      2 of 2 items passed, 3117 s
+    FAIL  drc          3 of 5 items passed, 4461 s
+            fail rule/M6.W.2: 476 of 'Max. vertical width of M6 : 640nm' at (44.58, 53.58) in cuanza_ttd, (45.20, 58.58) in cuanza_ttd, (304.11, 3.58) in cuanza_ttd and 473 more; stock blocks have none
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (42.95, 46.58) in cuanza_ttd, (212.90, 135.91) in cuanza_ttd; stock blocks have none
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ttd_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cuanza_ttd: run once with --record, and commit it
+    SIGNOFF FAIL cuanza_ttd (not signed off): 26 passed; failed: drc, levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Lock, size, structure, design, crossings, bench, equiv, coverage, rtl,
+placement, grid, LVS, gate simulation, parasitics, electrical, corners,
+slack, power, macros, exceptions, clocks, constrained, sdc, routing, mutants
+and goals pass. The M6 markers lie at the lower edges of the M8 mesh straps,
+every 5 um in y: the via stacks from the M5 strap pairs up to the 1.6 um M8
+straps leave M6 pads as tall as the M8 strap, over the 640 nm that M6
+allows. The stack needs via arrays of at most that height on M6, which has
+not been tried; the two V0 markers have not been read. The levels check
+looks for the tile's whole run under ``build/signoff/ttd_tile``, where
+``make tile-signoff`` now writes it; with the tile's run there,
+``--only levels`` passes. The top has no row in ``runs/signoff.csv`` yet.

@@ -49,7 +49,7 @@ tile-cut-check: $(tile_final).gds flow/common/cut_corners.py
 
 # Whole sign-off of the routed tile
 tile-signoff: $(tile_final).gds
-	signoff run signoff/$(tile_design).toml -j $(THREADS) --out build/flow_tile/signoff_full
+	signoff run signoff/$(tile_design).toml -j $(THREADS) --out build/signoff/$(tile_design)
 .PHONY: tile-signoff
 
 # Picture of the routed tile

@@ -213,6 +213,12 @@ $(top_build)/final/top_route.png: $(top_build)/final/$(top_design).odb flow/top/
 	openroad -no_splash -exit flow/top/image.tcl > $(@D)/image.log 2>&1 \
 	  || { tail -n 20 $(@D)/image.log; exit 1; }
 
+# Whole sign-off of the routed top. Its check of levels reads the tile's own
+# whole run from build/signoff/ttd_tile (make tile-signoff).
+top-signoff: $(top_build)/final/$(top_design).gds
+	signoff run signoff/$(top_design).toml -j $(THREADS) --out build/signoff/$(top_design)
+.PHONY: top-signoff
+
 # Slack and limits of the routed top at sign-off (the tile's GDS is not
 # needed for these checks)
 top-signoff-slack: $(top_build)/final/$(top_design).odb
