@@ -200,8 +200,11 @@ slack, power, macros, exceptions, clocks, constrained, sdc, routing, mutants
 and goals pass. The M6 markers lie at the lower edges of the M8 mesh straps,
 every 5 um in y: the via stacks from the M5 strap pairs up to the 1.6 um M8
 straps leave M6 pads as tall as the M8 strap, over the 640 nm that M6
-allows. The stack needs via arrays of at most that height on M6, which has
-not been tried; the two V0 markers have not been read. The levels check
+allows: the grid's via definition ``VIA56_20_1_78_78`` has 20 rows of cuts
+and an M6 shape 1.536 um tall. In a scratch copy of the power grid stage,
+``-max_rows 8`` on the two M5-to-M8 connections gave ``VIA56_8_1_78_78``,
+0.600 um tall on M6. That change has not been taken through the layout and
+sign-off, so it is not in the flow; the two V0 markers have not been read. The levels check
 looks for the tile's whole run under ``build/signoff/ttd_tile``, where
 ``make tile-signoff`` now writes it; with the tile's run there,
 ``--only levels`` passes. The top has no row in ``runs/signoff.csv`` yet.
