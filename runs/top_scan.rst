@@ -208,3 +208,19 @@ sign-off, so it is not in the flow; the two V0 markers have not been read. The l
 looks for the tile's whole run under ``build/signoff/ttd_tile``, where
 ``make tile-signoff`` now writes it; with the tile's run there,
 ``--only levels`` passes. The top has no row in ``runs/signoff.csv`` yet.
+
+A second whole run with ``--record`` (``make top-signoff``, into
+``build/signoff/cuanza_ttd``) on the same layout, with the tile's run under
+``build/signoff/ttd_tile``, ends::
+
+    OPEN  drc          3 of 5 items passed, 4144 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/run: nothing fails under the pending row cuanza_ttd:record:run: remove the row
+            note: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cuanza_ttd (not signed off): 27 passed; failed: record; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are the top's row in ``runs/signoff.csv``. The power figure
+there, 206.5 mW at TT, counts each tile copy with its own run's power, now
+that levels passes; the top's own workload gives 82.4 mW.
+
