@@ -58,9 +58,11 @@ set hold_margin 10
 
 # Routing
 # Global routes hold back a quarter of the tracks on every layer, as the
-# platform does. The detailed route may use M1 as well.
+# platform does. The detailed route keeps to M2 and above as well: its M1
+# wires between two vias on one pin widened the cell's M1 across a V0, which
+# the deck's V0.M1.AUX.3 forbids.
 set route_adjustment 0.25
-set route_bottom M1
+set route_bottom M2
 set route_top M6
 set route_setup_margin 5
 # Room between the supply vias on V1 and other V1 cuts (um), the deck's corner

@@ -91,9 +91,11 @@ set hold_margin 10
 set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # Routing
-# Signal wires from M2 to M7 with the pins on M1, under the M8 and M9 mesh
+# Signal wires from M2 to M7 with the pins on M1, under the M8 and M9 mesh.
+# The detailed route keeps to M2 and above too: its M1 wires between two vias
+# on one pin widened the cell's M1 across a V0 (the deck's V0.M1.AUX.3).
 set route_adjustment 0.25
-set route_bottom M1
+set route_bottom M2
 set route_top M7
 set route_setup_margin 5
 # Slew is repaired on global routes to 10% under the limits: the scan
