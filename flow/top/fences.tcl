@@ -128,3 +128,93 @@ proc keep_channel_clear {cells margin} {
   }
   puts "fences: middle channel kept clear in $pieces pieces, with [llength $windows] windows for taps and the clock trunk"
 }
+
+# Straight wires across the channels
+# A net that joins two facing tile pins on one track must cross its channel
+# straight on that track (R7). The router does not know this: in one run a
+# ring_clk tree wire in the middle channel took a crossing pin's M5 track for
+# 5 um, and the crossing net went round it on M6 and M7. Before global
+# routing, each such net therefore gets its straight wire as a special wire,
+# which the global and detailed routers leave alone and route around; after
+# the last detailed route it becomes an ordinary wire of the net again.
+proc pin_shape {iterm} {
+  foreach {layer box} [join [$iterm getGeometries]] {
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      return [list $layer $box]
+    }
+  }
+  return {}
+}
+
+# Nets of exactly two tile pins, on one layer and one track, in different
+# tiles, with nothing else on them
+proc facing_pin_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    lassign [$net getITerms] a b
+    if {[[[$a getInst] getMaster] getName] ne $::tile_master
+        || [[[$b getInst] getMaster] getName] ne $::tile_master || [$a getInst] eq [$b getInst]} {
+      continue
+    }
+    lassign [pin_shape $a] layer_a box_a
+    lassign [pin_shape $b] layer_b box_b
+    if {$layer_a eq "" || $layer_b eq "" || $layer_a ne $layer_b} {
+      continue
+    }
+    set xa [expr {([$box_a xMin] + [$box_a xMax]) / 2}]
+    set ya [expr {([$box_a yMin] + [$box_a yMax]) / 2}]
+    set xb [expr {([$box_b xMin] + [$box_b xMax]) / 2}]
+    set yb [expr {([$box_b yMin] + [$box_b yMax]) / 2}]
+    if {[$layer_a getDirection] eq "VERTICAL" ? $xa == $xb : $ya == $yb} {
+      lappend found [list $net $layer_a $xa $ya $xb $yb]
+    }
+  }
+  return $found
+}
+
+proc hold_channel_wires {} {
+  set held {}
+  foreach entry [facing_pin_nets] {
+    lassign $entry net layer xa ya xb yb
+    if {[$net getWire] ne "NULL" || [llength [$net getSWires]]} {
+      error "fences: [$net getName] is wired already"
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    set swire [odb::dbSWire_create $net ROUTED]
+    if {$xa == $xb} {
+      odb::dbSBox_create $swire $layer [expr {$xa - $half}] [expr {min($ya, $yb)}] \
+        [expr {$xa + $half}] [expr {max($ya, $yb)}] NONE
+    } else {
+      odb::dbSBox_create $swire $layer [expr {min($xa, $xb)}] [expr {$ya - $half}] \
+        [expr {max($xa, $xb)}] [expr {$ya + $half}] NONE
+    }
+    $net setSpecial
+    lappend held $entry
+  }
+  puts "fences: [llength $held] nets across the channels held on straight wires"
+  return $held
+}
+
+proc release_channel_wires {held} {
+  foreach entry $held {
+    lassign $entry net layer xa ya xb yb
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "fences: [$net getName] was routed while held"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $xa $ya
+    $encoder addPoint $xb $yb
+    $encoder end
+  }
+  puts "fences: [llength $held] nets across the channels wired straight"
+}

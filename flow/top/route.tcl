@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/top/settings.tcl
 source flow/top/constraints.tcl
 source flow/top/repeaters.tcl
+source flow/top/fences.tcl
 source [flow_setting FLOW_TOOL_HOOKS]
 
 open_stage
@@ -15,6 +16,13 @@ set_dont_use [concat $dont_use $clock_only_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set reports [flow_setting FLOW_OUT_DIR]
+
+# Nets across the channels keep their straight wires, and repair leaves them
+# alone
+set held [hold_channel_wires]
+foreach entry $held {
+  [lindex $entry 0] setDoNotTouch 1
+}
 
 # Global routes
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
@@ -133,6 +141,10 @@ for {set round 1} {$round <= $route_cleanups} {incr round} {
   puts "route: round $round, [llength $names] marked nets, [dict size $nets] nets routed again"
   detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom \
     -top_routing_layer $route_top -verbose 1
+}
+release_channel_wires $held
+foreach entry $held {
+  [lindex $entry 0] setDoNotTouch 0
 }
 check_placement -verbose
 connect_supplies
