@@ -65,6 +65,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_b
 # Repair on extracted wires
 # The SRAMs' write inputs ask 50 ps of hold, and on extracted wires some of
 # them miss what the global routes had met.
+set_max_transition [expr {$slew_limit * (100 - $extracted_slew_margin) / 100.0}] [current_design]
 unset_dont_use [get_lib_cells $hold_cells]
 unset_dont_touch [get_nets $chains]
 repair_on_extracted_wires [flow_setting FLOW_PLATFORM]/rcx_patterns.rules $route_setup_margin $hold_margin \

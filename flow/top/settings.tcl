@@ -38,8 +38,14 @@ set m5_strap_width 0.12
 set m5_pair_spacing 0.5
 set m7_strap_width 0.544
 set m7_strap_pitch 10.24
-set mesh_width 1.6
-set mesh_pitch 10.0
+# A VDD and a VSS strap every 5 um on M8 and M9, 1.1 um apart as the deck asks
+# for wide metal. The first M8 strap lies on the core's lower edge, so that the
+# rows at the south pins reach straps of both nets within 4 um of M5: with
+# 10 um of pitch the rails there were 7.5 um of 0.12 um M5 from the nearest
+# VSS strap, and dropped 3.3%.
+set mesh_width 1.4
+set mesh_pitch 5.0
+set mesh_offset 0.0
 
 # Scan: the top's own chains follow the tiles' five on the scan ports
 set scan_chains {clk_core 4 ring_clk 1}
@@ -101,6 +107,11 @@ set route_setup_margin 5
 # Slew is repaired on global routes to 10% under the limits: the scan
 # enable's fan-out buffers came out 3% over them on sign-off's extraction
 set route_slew_margin 10
+# Sign-off's extraction read one scan enable leaf 0.4 ps over the libraries'
+# 320 ps slew limit at SS that the flow's own extraction had met, so repair on
+# extracted wires aims 5% under that limit (ps)
+set slew_limit 320
+set extracted_slew_margin 5
 set route_cleanups 2
 
 # Final
