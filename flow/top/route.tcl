@@ -24,6 +24,14 @@ foreach entry $held {
   [lindex $entry 0] setDoNotTouch 1
 }
 
+# The scan enable is a constant in both modes, so the timer gives its tree no
+# slew, and repair of slew and load skips it unless it is set free
+proc with_scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis [expr {[flow_setting SIGNOFF_MODE] eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
 # Global routes
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
@@ -39,7 +47,9 @@ utl::redirectFileEnd
 # guard any more; the repeaters still keep their places.
 set repeaters [get_cells repeater*]
 set_dont_touch $repeaters
-repair_design -slew_margin $route_slew_margin
+with_scan_enable_free {
+  repair_design -slew_margin $route_slew_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -65,13 +75,24 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_b
 # Repair on extracted wires
 # The SRAMs' write inputs ask 50 ps of hold, and on extracted wires some of
 # them miss what the global routes had met.
-set_max_transition [expr {$slew_limit * (100 - $extracted_slew_margin) / 100.0}] [current_design]
 unset_dont_use [get_lib_cells $hold_cells]
 unset_dont_touch [get_nets $chains]
 repair_on_extracted_wires [flow_setting FLOW_PLATFORM]/rcx_patterns.rules $route_setup_margin $hold_margin \
   [tool_options hold] [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
 set_dont_touch [get_nets [chain_nets]]
 set_dont_use [get_lib_cells $hold_cells]
+
+# Slew and load on extracted wires, the scan enable's tree among them
+with_scan_enable_free {
+  read_extracted_wires $reports/extracted.spef
+  repair_design -slew_margin $extracted_slew_margin
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom \
+  -top_routing_layer $route_top -verbose 1
+read_extracted_wires $reports/extracted.spef
 utl::redirectFileBegin $reports/extracted.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -107,10 +107,7 @@ set route_setup_margin 5
 # Slew is repaired on global routes to 10% under the limits: the scan
 # enable's fan-out buffers came out 3% over them on sign-off's extraction
 set route_slew_margin 10
-# Sign-off's extraction read one scan enable leaf 0.4 ps over the libraries'
-# 320 ps slew limit at SS that the flow's own extraction had met, so repair on
-# extracted wires aims 5% under that limit (ps)
-set slew_limit 320
+# and on extracted wires to 5% under them
 set extracted_slew_margin 5
 set route_cleanups 2
 
