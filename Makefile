@@ -91,3 +91,18 @@ CI_TARGETS := function reset-check reset-check-fault $(CI_TARGETS)
 
 ci: $(CI_TARGETS)
 .PHONY: ci
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Both levels from the RTL to GDS, the whole sign-off of each, and the
+# project's own checks of the routed layouts. The tile's run must be in
+# place before the top's, whose levels check reads it, and each step runs on
+# its own so that no two of them rebuild a stage at once.
+SIGNOFF_CHECKS = top-check-routed top-flat tile-scan-sim top-scan-sim tile-cut-check reset-check
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true
+.PHONY: signoff
