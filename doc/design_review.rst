@@ -91,9 +91,11 @@ recorded under ``runs/``; "fails" gives what failed and the record of it.
        0.432 um and the row step of the M4 pitch. M3 and M5 tracks start half a
        pitch from the origin at both levels.
      - the channel check on the placed top (facing pins on one track), and again on the routed top
-     - passes on the placed top, and on the routed top since the middle
-       channel is kept clear of cells; five of the 2,244 channel nets had
-       jogged there before (``runs/top_scan.rst``)
+     - passes on the placed top, and on the routed top since the route
+       stage holds every channel net on its straight wire
+       (``runs/top_close.rst``); five of the 2,244 channel nets had jogged
+       before the middle channel was kept clear of cells, and one more on
+       a ``ring_clk`` wire after that (``runs/top_scan.rst``)
    * - R8
      - With one fan-out stage, ``elem_valid`` reached the far feeders, about
        500 um away, a cycle after their samples, and live data was written as

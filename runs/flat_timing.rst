@@ -194,6 +194,27 @@ registers 21 ps sooner and spreads 26 ps less than on ``a0cf84a``. The worst
 setup path now lies inside ``tile_7`` and the worst hold path inside
 ``tile_4``, both the tile's own.
 
+The closed top
+--------------
+
+On the layout of commit ``4195bbd`` (the route from M2, the 5 um mesh, the
+channel nets held on straight wires and the scan enable's slew repair), with
+the tile routed from M2 as well:
+
+============================  ==========  ==========  ==========  ==========
+``4195bbd``                   func SS     func FF     shift SS    shift FF
+============================  ==========  ==========  ==========  ==========
+setup overall                 +13.9 ps    +238.5 ps   +182.3 ps   +564.2 ps
+setup within the top          +36.1 ps    +294.3 ps   +423.0 ps   +640.6 ps
+hold overall                  +31.4 ps    +9.2 ps     +31.4 ps    +9.2 ps
+``clk_core`` insertion        527.8 ps    335.4 ps    527.8 ps    335.4 ps
+``clk_core`` skew             41.0 ps     27.9 ps     41.0 ps     27.9 ps
+============================  ==========  ==========  ==========  ==========
+
+The worst setup path at SS now runs from the end of ``tile_7``'s chain 1 to
+the ``scan_out[1]`` pin, a port path that mission mode times against the
+pin's budget. The worst hold path lies inside ``tile_4``, the tile's own.
+
 Not run or open
 ---------------
 

@@ -129,3 +129,53 @@ reached by that run.
      - -
      - -
      - 10 of 10 chip chains and 5 of 5 tile chains shift
+   * - tile_route
+     - tile
+     - ``6e20d98``
+     - final, routed from M2, whole sign-off (PASS)
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.3 ps at FF (sign-off)
+     - none
+     - 0 router markers, sign-off drc passes (three draws of windows)
+     - 3,871.7 um2 cells
+   * - top_close
+     - top
+     - ``7b7e951``
+     - final and GDS, 5 um mesh, whole sign-off with ``--record`` (FAIL: electrical)
+     - sign-off slack passes
+     - 0
+     - sign-off slack passes
+     - none short of tracks
+     - 0 router markers, sign-off drc passes
+     - -
+   * - top_close
+     - top
+     - ``4195bbd``
+     - final and GDS, scan enable slew repaired, whole sign-off with ``--record`` (PASS)
+     - +45.3 ps (sign-off)
+     - 0
+     - +5.7 ps at FF (sign-off)
+     - none short of tracks
+     - 0 router markers, sign-off drc passes
+     - 31,433 cells
+   * - flat_timing
+     - both
+     - ``4195bbd``
+     - flat timing of the routed top with the routed tiles
+     - +13.9 ps (flat)
+     - 0
+     - +9.2 ps at FF (flat)
+     - -
+     - -
+     - -
+   * - scan_sim
+     - both
+     - ``4195bbd``
+     - scan shift simulation of the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 of 10 chip chains and 5 of 5 tile chains shift

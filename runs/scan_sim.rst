@@ -96,7 +96,8 @@ with unknown controls until the top's chains are full, and with random
 controls after that. On silicon every shift then writes random words into
 the SRAMs. The SRAM wrapper now ands the enable with ``not scan_en`` (commit
 ``4257d16``), and on the top routed from that RTL, and again on the top of
-commits ``7aec4c2`` and ``b536bdf``, ``make top-scan-sim`` passes: all ten chains with the
+commits ``7aec4c2``, ``b536bdf`` and ``4195bbd`` (with the tile routed from
+M2), ``make top-scan-sim`` passes: all ten chains with the
 lengths above, no model check fails, and the simulator exits with 0
 (``scan shift: 8360 shifts, seed 1, 0 of 10 chains failed``).
 

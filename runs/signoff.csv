@@ -2,19 +2,19 @@ name,figure,value
 cuanza_ttd,bench_bsum_latency_cycles,20
 cuanza_ttd,bench_elem_latency_cycles,16
 cuanza_ttd,bench_pairs_per_cycle,256
-cuanza_ttd,cell_area_um2,5919.71
+cuanza_ttd,cell_area_um2,5921.11
 cuanza_ttd,core_area_um2,109196
 cuanza_ttd,die_area_um2,111122
 cuanza_ttd,excepted_endpoints,1208
 cuanza_ttd,exceptions,7
-cuanza_ttd,hold_slack_ns,0.006471
+cuanza_ttd,hold_slack_ns,0.005704
 cuanza_ttd,max_delays_ns,1
 cuanza_ttd,period_ns,1
-cuanza_ttd,power_mw,206.472
-cuanza_ttd,setup_slack_ns,0.072052
+cuanza_ttd,power_mw,206.886
+cuanza_ttd,setup_slack_ns,0.045305
 cuanza_ttd,synth_cells,23032
-cuanza_ttd,timed_endpoints,50434
-cuanza_ttd,wire_length_um,687805
+cuanza_ttd,timed_endpoints,50456
+cuanza_ttd,wire_length_um,690063
 ttd_tile,bench_bsum_latency_cycles,2
 ttd_tile,cell_area_um2,3871.69
 ttd_tile,core_area_um2,7399.64

@@ -245,12 +245,34 @@ same layout, with the same figures. Its whole sign-off ran again
    PASS  mutants      2 of 2 items passed, 2104 s
    SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+Routed from M2
+--------------
+
+The top's DRC found rule V0.M1.AUX.3 broken inside one tile copy, at a cell
+pin where the router had joined two V1 vias with an M1 wire 3 nm off the
+cell's own M1 (``runs/top_close.rst``). None of the tile's 36 sampled windows
+had held such a pin. The detailed route now starts at M2 (commit
+``6e20d98``), the routed tile holds no M1 wire (9,053 before), the route
+ends with no violation, and ``make tile-cut-check`` still finds no V1 corner
+under 30 nm. The whole sign-off (``make tile-signoff``, 23 minutes on six
+threads) passes::
+
+   PASS  drc          3 of 3 items passed, 1078 s
+   PASS  ir           2 of 2 items passed, 1159 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup is +32.1 ps at SS and hold +9.3 ps at FF. Two more draws of the DRC
+windows, ``--only drc --seed 2`` and ``--seed 3`` (36 windows each), pass as
+well.
+
 Open items
 ----------
 
-- The deck ran on 36 of the 88 windows of the die. Our own check covers V1.S.3
-  over the whole GDS, but the other rules were not run on the other windows.
-- Hold at FF (+7.6 ps at sign-off) is below the 10 ps that the repair aims
+- The deck ran on 36 of the 88 windows of the die in each draw, and on three
+  draws since the route starts at M2. Our own check covers V1.S.3 over the
+  whole GDS; the other rules were not run on the windows that no draw took.
+- Hold at FF (+9.3 ps at sign-off) is below the 10 ps that the repair aims
   for, since the margin is spent against estimated wires. Flat timing of the
   top reads the same hold inside the tiles as the tile alone
   (``runs/flat_timing.rst``).

@@ -230,4 +230,5 @@ Not run or open
 - The copies of clock gates come from the layout and are not yet in an
   equivalence check of the routed netlist.
 
-.. image:: pictures/top_route.png
+The picture of the routed top in ``runs/pictures/top_route.png`` is kept at
+the latest layout, which the README names.
