@@ -31,9 +31,11 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 hash_inputs = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
   { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
 
-# Synthesis of a level: $(1) level
+# Synthesis of a level: $(1) level. It reads the LEFs as well as the
+# libraries, the top's among them the tile's abstract, which must be built
+# first.
 define synth_rules
-$$($(1)_build)/synth/inputs.sha: $$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/tools.mk $$($(1)_libs) FORCE
+$$($(1)_build)/synth/inputs.sha: $$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/tools.mk $$($(1)_libs) $$($(1)_lefs) FORCE
 	@$$(call hash_inputs,$$(filter-out FORCE,$$^),$$($(1)_design) $$($(1)_vt) $$(DONT_USE))
 
 $$($(1)_build)/synth/$$($(1)_design).v: $$($(1)_build)/synth/inputs.sha
