@@ -214,14 +214,17 @@ $(top_build)/final/top_route.png: $(top_build)/final/$(top_design).odb flow/top/
 	  || { tail -n 20 $(@D)/image.log; exit 1; }
 
 # Whole sign-off of the routed top. Its check of levels reads the tile's own
-# whole run from build/signoff/ttd_tile (make tile-signoff).
-top-signoff: $(top_build)/final/$(top_design).gds
+# whole run from build/signoff/ttd_tile (make tile-signoff). Sign-off takes
+# the tile's views at all three corners, while the layout reads only SS and FF.
+top_signoff_tile_views = $(tile_routed_views)/$(tile_design).lef \
+  $(foreach corner,SS TT FF,$(tile_routed_views)/$(tile_design)_$(corner).lib)
+top-signoff: $(top_build)/final/$(top_design).gds $(top_signoff_tile_views)
 	signoff run signoff/$(top_design).toml -j $(THREADS) --out build/signoff/$(top_design)
 .PHONY: top-signoff
 
 # Slack and limits of the routed top at sign-off (the tile's GDS is not
 # needed for these checks)
-top-signoff-slack: $(top_build)/final/$(top_design).odb
+top-signoff-slack: $(top_build)/final/$(top_design).odb $(top_signoff_tile_views)
 	signoff run signoff/$(top_design).toml --only slack,electrical -j $(THREADS) --out build/flow_top/signoff_slack
 .PHONY: top-signoff-slack
 
