@@ -179,3 +179,13 @@ reached by that run.
      - -
      - -
      - 10 of 10 chip chains and 5 of 5 tile chains shift
+   * - top_close
+     - both
+     - ``76ce1b4``
+     - clean checkout: both levels from the RTL, whole sign-off of each (PASS, record judged)
+     - +45.3 ps (sign-off)
+     - 0
+     - +5.7 ps at FF (sign-off)
+     - none short of tracks
+     - 0 router markers, sign-off drc passes
+     - same layout as ``4195bbd``

@@ -149,9 +149,38 @@ to its pin register. The flat figures are from ``make top-flat`` on our own
 extraction (``runs/flat_timing.rst``), the chains from ``make top-scan-sim``
 and ``make tile-scan-sim`` (``runs/scan_sim.rst``).
 
+From a clean checkout
+---------------------
+
+``make signoff THREADS=12`` on a clean checkout of commit ``dfeae89`` built
+both levels from the RTL and passed the tile's whole sign-off
+(``SIGNOFF PASS ttd_tile: 27 passed``; ``lock`` is not applicable there,
+since that checkout has no lock copy beside it). It then stopped at the
+top's sign-off, whose groups could not read the tile's TT timing view: the
+layout asks only for the SS and FF views, and nothing else built it. A first
+try on ``38d3515`` had stopped earlier, where the top's synthesis started
+before the tile's abstract was written. Both prerequisites are now in the
+Makefile (``dfeae89``, ``76ce1b4``). In the same checkout, at ``76ce1b4``,
+``make top-signoff`` built the TT view, left the layouts as they were and
+ends::
+
+    PASS  drc          3 of 3 items passed, 2043 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cuanza_ttd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures equal those of the ``--record`` run (setup +45.3 ps, hold
++5.7 ps, 206.89 mW), so the clean build gave the same layout, and
+``record`` passes against the committed row. The steps of ``make signoff``
+after the top's run then passed in the same checkout: the routed-top
+channel check (458,723 checks), flat timing (+13.9 ps, +9.2 ps), the scan
+shift of the tile (5 of 5 chains) and the chip (10 of 10), the tile's V1
+corners (none under 30 nm in 192,882 cuts) and the four-state reset
+simulation of both resets at both levels.
+
 Not run or open
 ---------------
 
+- ``make signoff`` has not yet run in one piece from a clean checkout.
 - The deck ran on 226 of the die's 1127 windows. The other windows were not
   checked.
 - The IR drop on VSS (1.92%) leaves 0.08 points of the top's 2%, at the south
@@ -159,5 +188,3 @@ Not run or open
   bump map, would widen it, but the bump map is the chip's.
 - Hold at FF is +5.7 ps at sign-off, on an input port path, and +9.2 ps flat
   inside ``tile_4``.
-- The whole run with ``--record`` does not judge ``record``; a later run on
-  the same layout must.
