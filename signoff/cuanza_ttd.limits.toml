@@ -105,3 +105,9 @@ max = 20
 [[goal]]
 figure = "bench_max_elem_latency_cycles"
 max = 24
+
+# Outline: two rows of four tiles at that utilization, channels of at most
+# 8 um, over the south strip of feeders and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 112000

@@ -45,3 +45,9 @@ min = 2
 [[goal]]
 figure = "bench_max_bsum_latency_cycles"
 max = 2
+
+# Outline at 52% utilization: 3,872 um2 of cells over a 7,446 um2 core,
+# plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 7850
