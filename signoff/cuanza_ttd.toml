@@ -74,6 +74,10 @@ stage = "layout"
 reason = "scan chains are stitched in the layout"
 
 # The bench runs the ring clock at 1 ns inside its bursts, so the power
-# workload asks for the func mode's ring period on every cycle
+# workload asks for the func mode's ring period on every cycle. Power is taken
+# on the closing window of mission traffic, which the bench marks with two
+# FIGURE lines.
 [power]
 workload = "test=workload +ring_period_ns=20"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

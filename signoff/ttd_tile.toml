@@ -124,3 +124,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location in the layout, after the first global placement"
+
+# Power on the workload's closing window of mission traffic, which the bench
+# marks with two FIGURE lines
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -20,6 +20,7 @@ module cuanza_ttd_tb;
   localparam int HISTORY = 4096;
   localparam real WATCHDOG_NS = 200.0e3;
   localparam int ELEM_LATENCY_LIMIT = 24;
+  localparam real POWER_WINDOW_NS = 12000.0;
 
   // Cycles without stream words after a core reset ends, except where a run
   // locks on purpose in the first accepted cycle
@@ -823,6 +824,28 @@ module cuanza_ttd_tb;
     if (elem_latency < 0 || elem_latency > ELEM_LATENCY_LIMIT)
       fail($sformatf("element latency %0d cycles over the delay, limit %0d", elem_latency, ELEM_LATENCY_LIMIT));
     core_wait(200);
+    mission_traffic(POWER_WINDOW_NS);
+  endtask
+
+  // Traffic as in service, which the power check takes between the two
+  // FIGURE lines: every sample and beam-sum word valid, samples over the
+  // whole range, and the next configuration (distinct delays and taps)
+  // loading on the ring meanwhile. At the mission ring period the load
+  // outlasts the window.
+  task automatic mission_traffic(real window_ns);
+    real window_start;
+
+    elem_kind = ELEM_RANDOM;
+    bsum_kind = BSUM_RANDOM;
+    elem_gap_percent = 0;
+    bsum_gap_percent = 0;
+    stimulus.draw_distinct();
+    ring.burst(stimulus.image());
+    window_start = $realtime;
+    $display("FIGURE power_from_ns %0d", longint'(window_start));
+    while ($realtime < window_start + window_ns)
+      @(core_done);
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
   endtask
 
   // Core resets alone in mid-traffic, with a request and stream words in the first accepted cycle

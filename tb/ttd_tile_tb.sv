@@ -9,6 +9,7 @@ module ttd_tile_tb;
   localparam int FEED_BITS = 16 * TILE_ELEMENTS;
   localparam int HISTORY = 64;
   localparam int MAX_REPORTS = 12;
+  localparam real POWER_WINDOW_NS = 12000.0;
 
   // The ring period is 0.32% off 20 ns, so that the two clocks drift against each other
   localparam real RING_PERIOD = 20.064;
@@ -84,6 +85,18 @@ module ttd_tile_tb;
       if (fraction && j % 4 == 0 && chance(85))
         j += 1 + $urandom_range(2);
       return j;
+    endfunction
+
+    // Every beam of an element on a tap of its own, all inside the window
+    function void distinct_matrix();
+      for (int i = 0; i < TILE_ELEMENTS; i++) begin
+        int order[$];
+        for (int j = 0; j < TAPS; j++)
+          order.push_back(j);
+        order.shuffle();
+        for (int b = 0; b < BEAMS; b++)
+          taps[i][b] = order[b % TAPS];
+      end
     endfunction
 
     // Beams b and b + 8 of every element get different taps, at most one of them past the window
@@ -638,6 +651,47 @@ module ttd_tile_tb;
 
     expect_count("matrix loads", model.swap_loads, 2 + (1 << TAP_BITS));
     expect_some("words with a partial sum", partial_words);
+    mission_traffic(POWER_WINDOW_NS);
+  endtask
+
+  // Traffic as in service, which the power check takes between the two
+  // FIGURE lines: a valid word in every cycle, samples over the whole range,
+  // distinct taps, and the next matrix loading on the ring meanwhile
+  task automatic mission_traffic(real window_ns);
+    int none[$];
+    int loads = model.swap_loads;
+    real window_start;
+
+    feed_kind = FEED_RANDOM;
+    bsum_kind = BSUM_RANDOM;
+    valid_percent = 100;
+    stimulus.distinct_matrix();
+    load_segment(stimulus.segment());
+    swap_and_settle(100);
+    loads++;
+
+    window_start = $realtime;
+    $display("FIGURE power_from_ns %0d", longint'(window_start));
+    while ($realtime < window_start + window_ns) begin
+      stimulus.distinct_matrix();
+      ring_plan.burst(stimulus.segment(), SEGMENT_BITS, 0, none, 0);
+      ring_idle_busy = 0;
+      while (ring_plan.entries.size() > 0 && $realtime < window_start + window_ns)
+        @(ring_done);
+      if (ring_plan.entries.size() == 0) begin
+        wait_ring_idle();
+        void'(swap_soon(3));
+        loads++;
+        core_wait(20);
+      end
+    end
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
+
+    wait_ring_idle();
+    swap_and_settle(100);
+    loads++;
+    measure_latency();
+    expect_count("matrix loads", model.swap_loads, loads);
   endtask
 
   task automatic test_swap_busy();
