@@ -61,8 +61,11 @@ Units and pipeline
 Top
 ~~~
 
-The top holds about 16,000 cells of its own (est.), so the chip holds about
-216,000 with the eight tiles.
+The top holds 23,032 cells of its own besides its 16 macros (eight tiles and
+eight SRAMs). With eight tiles of 21,395 cells the chip holds
+8 x 21,395 + 23,032 = 194,192 cells. Both figures come from the synthesis of
+the frozen RTL in the build of commit ``ebd2821``. Layout adds the clock trees
+and repair buffers, and the run records give the routed counts.
 
 ==============  ============================================================
 unit            content
@@ -77,10 +80,44 @@ control         reset synchronizers and distribution, beam-switch sequencer, the
 Carrying ``elem_valid`` through the same two stages as the lanes matters. With
 a single stage the far feeders saw the valid one cycle after their samples.
 
+The plan put the top at about 16,000 cells with no split by unit. The table
+gives the measured cells of each unit, counted in the synthesized netlist of
+the same run by ``scripts/unit_cells.py``. Registers and clock gates carry the
+name of their unit. Every other cell goes to the unit of the nearest registers
+it feeds, or to that of the cells driving it where it feeds only pins and
+macros. The six cells left belong to the top module itself, a tie cell for
+the upper tiles' feedthrough inputs and five buffers that hold
+``scan_out[9:5]`` low until the top's own chains are stitched.
+
+==============================  ======  =========  ======
+unit                            cells   registers  share
+==============================  ======  =========  ======
+``pins``                        1,811   1,161      7.9%
+``lanes``                       2,426   1,033      10.5%
+``feeder_0`` to ``feeder_7``    16,628  7,016      72.2%
+``transit_in``                  971     323        4.2%
+``transit_out``                 322     321        1.4%
+``core_reset``                  43      26         0.2%
+``ring_reset``                  35      18         0.2%
+``ring_front``                  103     27         0.4%
+``ring_segment``                608     298        2.6%
+``switch_sequencer``            79      26         0.3%
+top module, tie-offs            6       0          0.0%
+total                           23,032  10,249     100%
+plan for the whole top (est.)   16,000
+==============================  ======  =========  ======
+
+The top comes out 7,032 cells (44%) above the plan, and the feeders alone hold
+more than the whole estimate. Each feeder has 2,071 to 2,085 cells. Of its 877
+flip-flops, 512 are the read staging (two 64-bit words for each of its four
+elements) and 192 the write staging, and about 1,200 further cells are its
+logic and clock gates. The pin registers, the lane stages and the cascade ends
+add 5,530 cells, 2,838 of them flip-flops, and control takes 868.
+
 Tile
 ~~~~
 
-The tile was planned at about 25,000 cells at ``W`` = 4 (est.). The first synthesis gave 17,787 cells at ``W`` = 4, 20,028 at 5 and 21,617 at 6, so ``W`` = 6 comes nearest the estimate and is the depth we build.
+The tile was planned at about 25,000 cells at ``W`` = 4 (est.). The first synthesis gave 17,787 cells at ``W`` = 4, 20,028 at 5 and 21,617 at 6, so ``W`` = 6 comes nearest the estimate and is the depth we build. The synthesis of the frozen RTL in the build of commit ``ebd2821`` gives 21,395 cells at ``W`` = 6.
 
 ==============  ============================================================
 unit            content
@@ -315,19 +352,22 @@ row from east to west, so the cascade runs east through the lower row, turns
 up in the east margin and runs west through the upper row. Column ``c`` serves
 elements ``8c`` to ``8c+7``.
 
-==================  ==============================  ==================================================
-item                size                            derivation
-==================  ==============================  ==================================================
-tile area           7,692 um2 (est.)                25,000 cells x about 0.16 um2 / 0.52, the plan
-tile                107.568 um x 72.384 um          3:2 with the long side south, 249 x 0.432 um, 260 rows of 0.27 um plus margins, sized from the netlist at 52%
-vertical channels   7.776 um                        at most 8 um, 18 x 0.432 um, for the cascade hop and the scan hop
-column step         115.344 um                      tile plus channel, 267 x 0.432 um
-middle channel      7.968 um                        row step 80.352 um, a multiple of the 0.048 um M4 pitch, for the upper row's feed, ring, clocks and resets
-east margin         10.020 um                       the 328-net turn from tile 3 up to tile 4, about 640 vertical tracks on M3, M5 and M7
-west margin         20.004 um                       ``bsum_in`` up to tile 0, tile 7's output down to the strip, and the west pins
-south strip         75.024 um                       a 42 um macro row over a band of about 33 um for pin registers and the horizontal buses
-die                 483.624 um x 229.770 um         20.004 + 4 x 107.568 + 3 x 7.776 + 10.020, and 75.024 + 2 x 72.384 + 7.968 plus a 2.010 um north margin
-==================  ==============================  ==================================================
+======================  ==============================  ==================================================
+item                    size                            derivation
+======================  ==============================  ==================================================
+tile cells, synthesis   3,171 um2                       21,395 cells, synthesis of the frozen RTL in the build of commit ``ebd2821``
+tile cells, placed      3,694 um2                       49.9% of the 7,399.6 um2 core, with scan flops, timing repair and tap cells, same build
+tile cells, routed      3,902 um2                       53% of the core, with the clock trees and hold buffers, same build
+tile die area           7,786.2 um2                     107.568 um x 72.384 um
+tile                    107.568 um x 72.384 um          3:2 with the long side south, 249 x 0.432 um, 260 rows of 0.27 um plus margins, sized from the netlist with scan flops at 52%, 3,492.6 um2 x 1.10 / 0.52 = 7,388 um2 of core
+vertical channels       7.776 um                        at most 8 um, 18 x 0.432 um, for the cascade hop and the scan hop
+column step             115.344 um                      tile plus channel, 267 x 0.432 um
+middle channel          7.968 um                        row step 80.352 um, a multiple of the 0.048 um M4 pitch, for the upper row's feed, ring, clocks and resets
+east margin             10.020 um                       the 328-net turn from tile 3 up to tile 4, about 640 vertical tracks on M3, M5 and M7
+west margin             20.004 um                       ``bsum_in`` up to tile 0, tile 7's output down to the strip, and the west pins
+south strip             75.024 um                       a 42 um macro row over a band of about 33 um for pin registers and the horizontal buses
+die                     483.624 um x 229.770 um         20.004 + 4 x 107.568 + 3 x 7.776 + 10.020, and 75.024 + 2 x 72.384 + 7.968 plus a 2.010 um north margin
+======================  ==============================  ==================================================
 
 The channels hold nets that join facing pins on one track, so the sizes are set
 on the routing grid. The vertical layers M3 and M5 have pitches of 36 nm and
