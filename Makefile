@@ -75,6 +75,7 @@ include flow/sim_tile.mk
 include flow/sim.mk
 include flow/reset.mk
 include flow/scan_sim.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -98,13 +99,14 @@ ci: $(CI_TARGETS)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS, the whole sign-off of each, and the
-# project's own checks of the routed layouts. The tile's run must be in
-# place before the top's, whose levels check reads it, and each step runs on
-# its own so that no two of them rebuild a stage at once.
+# Both levels from the RTL to GDS, the whole sign-off of each, the
+# project's own checks of the routed layouts, and the hand-off views. The
+# tile's run must be in place before the top's, whose levels check reads it,
+# and each step runs on its own so that no two of them rebuild a stage at once.
 SIGNOFF_CHECKS = top-check-routed top-flat tile-scan-sim top-scan-sim tile-cut-check reset-check
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true
+	$(MAKE) handoff
 .PHONY: signoff

@@ -7,8 +7,10 @@ netlist, so the die moves a little with each change of the tile's RTL. It sits n
 interface on its south edge and the clock, strobe, ring and scan pins on its
 west edge. The ports and their cycle rules are given in the Cuanza-TTD
 interface specification. This page lists what the chip must provide and what
-it can expect. Figures marked (est.) are estimates until layout, and no
-hand-off view below has been built from a routed layout yet.
+it can expect. Figures marked (est.) are estimates until layout. The
+hand-off views below have been written from the routed layouts in a trial run
+only, against sign-off runs of the design and bench checks, and none has been
+made from a passing whole sign-off yet.
 
 Power
 -----
@@ -156,22 +158,75 @@ chain      clock           content
 Hand-off views
 --------------
 
-The views below are planned for the tile and the top, all from one clean
-rebuild. None of them has been built yet.
+``make handoff`` writes the views of both levels into ``build/handoff/``, once
+``make signoff`` has passed at both levels. Every view comes from the final
+databases of that build. The target reads each level's sign-off report
+(``build/signoff/NAME/report.json``) and stops unless the run passed. A
+missing input or a failed step stops it as well, and nothing is rebuilt on
+the way.
 
-==================  ==========================================================
-view                content
-==================  ==========================================================
-GDS                 tile and top layout, with the SRAM cells merged
-LEF                 tile and top abstracts with pins and blockages
-Liberty             tile and top timing models at the slow (SS, 0.63 V,
-                    100 C), typical and fast corners
-netlist             gate-level Verilog of tile and top
-SPEF                extracted parasitics of tile and top
-SDC                 constraints for the modes ``func`` and ``shift``
-latencies           the measured ``bsum_latency_cycles`` and
-                    ``elem_latency_cycles`` from the testbench
-==================  ==========================================================
+==============  ===========================  =================================================
+view            files                        content
+==============  ===========================  =================================================
+GDS             ``ttd_tile.gds``,            the final layouts, as sign-off read them
+                ``cuanza_ttd.gds``
+LEF             ``ttd_tile.lef``,            abstracts with every pin and each used layer
+                ``cuanza_ttd.lef``           blocked over the whole block
+Liberty         ``NAME_SS.lib``,             one cell for each level, mode ``func``
+                ``NAME_TT.lib``,
+                ``NAME_FF.lib``
+netlist         ``NAME.v``                   the logic, and at the top the SRAMs and tiles,
+                                             without supplies, taps and fillers
+netlist         ``NAME.pg.v``                every instance, taps and fillers too, with
+                                             ``VDD`` and ``VSS`` as ports and on every cell
+SPEF            ``NAME.spef``                the level's own nets, extracted from its final
+                                             database
+SDC             ``NAME_func.sdc``,           the constraints of each mode, written flat
+                ``NAME_shift.sdc``
+latencies       ``latencies.json``           ``bsum_latency_cycles`` of the tile, and
+                                             ``bsum_latency_cycles`` and
+                                             ``elem_latency_cycles`` of the top
+manifest        ``manifest.json``            size and SHA-256 of every file, and the commit
+                                             with any uncommitted changes
+==============  ===========================  =================================================
 
-Every timing figure that involves the SRAMs rests on their typical-only model
-and is an estimate.
+The top's GDS places the tile's own layout at each of the eight tiles. The kit
+has no layout for the SRAM, so each of the eight SRAMs is an empty cell named
+``fakeram_256x64``, under which the chip must merge the memory's layout.
+
+The tile's supply pins are its M6 straps. The top's grid is built without pins,
+since the chip feeds it from bumps, so the target gives ``VDD`` and ``VSS`` pins
+on the M8 and M9 mesh to a copy of the final database and writes the top's
+abstract and its netlist with supplies from that copy. The tile's abstract is the
+one that the top was built and signed off with.
+
+The Liberty views are written at the kit's three corners, SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each in a session of its own from the
+routed block with propagated clocks and extracted wires. The tile's are the
+views that the top's layout and sign-off read. The top's take those views for
+its tiles and the SRAM's Liberty, which is typical only, at every corner. Every
+figure of a path through an SRAM therefore rests on the typical model with the
+10% derate of our constraints, and is an estimate at SS and FF. The views leave
+out the exceptions between ``clk_core`` and ``ring_clk``, so a port path that
+crosses between the two clocks is timed more tightly in them than in our
+constraints.
+
+The kit has one set of extraction rules, so each SPEF serves all three corners,
+as in our sign-off. The top's SPEF holds only the top's own nets, and the nets
+inside the tiles are in ``ttd_tile.spef``. The netlists without supplies and
+the SPEF files are written by the same script as those of our flat timing
+(``make top-flat``), which reads them with ``read_spef -path`` for each tile.
+
+Each SDC is written by the timer after it has read our constraints with
+``SIGNOFF_MODE`` set, on the routed block at SS with its extracted wires. The
+clocks are propagated, and each port budget names the register nearest the
+mean clock arrival, as ``at_mean_arrival`` chose it there. Sign-off makes that
+choice in a session of its own and can name another register. The files carry
+no ``set_units``, so their times are in ps and their loads in fF, the units of
+the kit's libraries and of our constraints. No procedure or variable is left
+in them.
+
+Of these views, our own runs read the GDS files (both sign-off runs), the
+tile's LEF and Liberty (the top's layout and sign-off) and the netlists without
+supplies and the SPEF files (flat timing). The top's LEF and Liberty, the
+netlists with supplies and the flat SDC files are read by no run of ours.
