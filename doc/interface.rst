@@ -320,7 +320,7 @@ Read-only bits take the value of their status in every ``ring_clk`` cycle in
 which the late busy flag is low, and shift like the other bits during a burst,
 so a burst shifts out the status as it was when the burst began. The value
 shifted into them is lost once the late flag falls at the end of a complete
-load.
+load. What they hold in and just after a ring reset is given under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +441,33 @@ ignored. The ring then reads as not loaded, and every beam switch is refused,
 until a full ``L`` bits have been shifted again. A ring reset raises the early
 flag at once and the late flag two ``ring_clk`` cycles later. The datapath and
 the active matrices carry on unchanged.
+
+The read-only positions hold the following in and after a ring reset. Here
+``R`` is the edge that ends the first ring cycle the chip accepts after the
+reset (``E + 6`` for ``ring_rst_n`` sampled high at edge ``E``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - positions
+     - at each edge at which the ring reset acts
+     - from edge ``R`` until they next take their status or shift
+   * - top ``loaded``, ``accepted_toggle``, ``refused_toggle``,
+       ``phase_error_toggle``
+     - no reset: they take their status whenever the late flag is low, as at
+       any other edge
+     - hold
+   * - tile ``ready``, ``swap_toggle``
+     - cleared to 0
+     - hold 0
+
+After the reset the late flag falls at edge ``R + 2``. The first ``ring_en``
+sample that can count comes at ``R + 1``, raises the flag again only after
+edge ``R + 3`` and shifts at ``R + 5``. So every read-only position takes its
+status at edge ``R + 3`` at the latest, ``loaded`` as 0, and a burst after a
+ring reset shifts out the status taken then or later. The zeros of the tiles'
+positions never reach the chip's ``ring_out``. They show only at a tile's own
+ports (see Tile timing).
 
 Where requests meet
 -------------------
@@ -626,4 +653,10 @@ All counts are at the tile's ports, in ``clk_core`` cycles.
   ``ring_out`` is the last position (321) itself. Positions 0 and 1 take the
   synchronized status in every cycle in which ``ring_busy`` is low and
   ``ring_en`` is low.
+- At every edge at which the ring reset acts, positions 0 and 1 are cleared
+  to 0, also when ``ring_en`` is high there (the rest of the segment then
+  still shifts, position 2 taking position 1). After the reset they hold 0
+  until the first edge with ``ring_en`` high, from which the zeros shift on,
+  or with both ``ring_busy`` and ``ring_en`` low, at which they take the
+  status.
 - Feedthroughs are plain wires, with no register.

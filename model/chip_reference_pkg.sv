@@ -63,7 +63,6 @@ package chip_reference_pkg;
   localparam int SYNC_MARGIN = 4;
   localparam int DECISION_LAG = 6;
   localparam real STATUS_MARGIN_NS = 70.0;
-  localparam real NEVER = 1.0e30;
 
   // Feeder outputs are formed this many samples behind the pins, late enough
   // that every switch is decided and early enough for tile 7, whose window
@@ -76,7 +75,6 @@ package chip_reference_pkg;
   class chip_reference;
 
     real core_period = 1.0;
-    real ring_period = 20.0;
     string error_text = "";
 
     // Core reset and phase
@@ -123,11 +121,13 @@ package chip_reference_pkg;
     bit ring_value[RING_BITS];
     bit ring_known[RING_BITS];
     int ring_tag[RING_BITS];
+    int ring_reset_capture[RING_BITS];  // 1 + status of a capture just after a ring reset, else 0
     int ring_head = 0;
     capture_t captures[$];
     int capture_state[STATUS_COUNT];
     real capture_time[STATUS_COUNT];
     bit capture_loaded;
+    bit capture_after_reset;
 
     // Ring control, flags as they stand after the last ring edge
     bit ring_rst_history[RESET_DELAY + 1];
@@ -145,10 +145,11 @@ package chip_reference_pkg;
     bit ready = 0;
     change_t ready_changes[$];
     int next_event = 1;
-    real capture_unknown_until = NEVER;
+    int edges_since_reset = 0;
     bit out_value = 0;
     bit out_known = 0;
     int out_tag = 0;
+    int out_reset_capture = 0;
 
     function new();
       foreach (rst_history[i])
@@ -157,8 +158,10 @@ package chip_reference_pkg;
         ring_rst_history[i] = 1;
       foreach (acting_history[i])
         acting_history[i] = 0;
-      foreach (ring_known[q])
+      foreach (ring_known[q]) begin
         ring_known[q] = 0;
+        ring_reset_capture[q] = 0;
+      end
       foreach (capture_state[s])
         capture_state[s] = 2;
       foreach (toggle_value[s])
@@ -577,6 +580,7 @@ package chip_reference_pkg;
         int index = ring_index(position_of_status(s));
         if (capture_state[s] == 0) begin
           ring_known[index] = 1;
+          ring_reset_capture[index] = capture_after_reset ? 1 + s : 0;
           if (s == POS_LOADED) begin
             ring_value[index] = capture_loaded;
             ring_tag[index] = 0;
@@ -591,6 +595,7 @@ package chip_reference_pkg;
         end else if (capture_state[s] == 2) begin
           ring_known[index] = 0;
           ring_tag[index] = 0;
+          ring_reset_capture[index] = 0;
         end
         capture_state[s] = 1;
       end
@@ -602,6 +607,7 @@ package chip_reference_pkg;
       ring_value[ring_head] = value;
       ring_known[ring_head] = 1;
       ring_tag[ring_head] = 0;
+      ring_reset_capture[ring_head] = 0;
       shift_count = (shift_count + 1) % RING_BITS;
       if (shift_count == 0)
         shift_reached = 1;
@@ -630,15 +636,38 @@ package chip_reference_pkg;
         ring_tag[index] = shifted_tag;
         ring_known[index] = shifted_known && old_known[q] && shifted_tag == 0 && old_tag[q] == 0
                             && shifted_value == old_value[q];
+        ring_reset_capture[index] = 0;
       end
     endfunction
 
+    // Captures before the first ring reset has acted are not judged. One in
+    // the first four edges after a ring reset is marked for the bench's count.
     function void capture(real t);
       for (int s = 0; s < STATUS_COUNT; s++) begin
-        capture_state[s] = (t < capture_unknown_until) ? 2 : 0;
+        capture_state[s] = ring_powered ? 0 : 2;
         capture_time[s] = t;
       end
       capture_loaded = loaded;
+      capture_after_reset = edges_since_reset <= 4;
+    endfunction
+
+    // Every edge at which the ring reset acts clears the tiles' status
+    // positions. The top's have no reset and still capture while the late
+    // flag is low, but the capture after the reset always replaces them
+    // before any shift, so they are left unknown here.
+    function void reset_statuses();
+      for (int s = 0; s < STATUS_COUNT; s++) begin
+        if (s < 4) begin
+          capture_state[s] = 2;
+        end else begin
+          int index = ring_index(position_of_status(s));
+          ring_value[index] = 0;
+          ring_known[index] = 1;
+          ring_tag[index] = 0;
+          ring_reset_capture[index] = 0;
+          capture_state[s] = 1;
+        end
+      end
     endfunction
 
     // First edge at which a ring reset acts. Whether the shift due at that
@@ -655,9 +684,6 @@ package chip_reference_pkg;
       shift_count = 0;
       shift_reached = 0;
       loaded = 0;
-      capture_unknown_until = NEVER;
-      foreach (capture_state[s])
-        capture_state[s] = 2;
     endfunction
 
     // One ring_clk edge at time t with the inputs sampled there
@@ -678,6 +704,7 @@ package chip_reference_pkg;
       out_value = ring_value[index_last];
       out_known = ring_known[index_last];
       out_tag = ring_tag[index_last];
+      out_reset_capture = ring_reset_capture[index_last];
 
       for (int n = RESET_DELAY; n > 0; n--)
         ring_rst_history[n] = ring_rst_history[n - 1];
@@ -689,17 +716,16 @@ package chip_reference_pkg;
         if (ring_accepting || !ring_powered)
           ring_reset();
         ring_accepting = 0;
-        foreach (capture_state[s])
-          capture_state[s] = 2;
+        edges_since_reset = 0;
+        reset_statuses();
       end else begin
         ring_accepting = 1;
+        edges_since_reset++;
 
         // ring_en counts once it was sampled low after a ring reset
         en_now = ring_en && armed;
-        if (!ring_en && !armed) begin
+        if (!ring_en)
           armed = 1;
-          capture_unknown_until = t + 8 * ring_period;
-        end
 
         if (en_history[3])
           shift(in_history[3]);

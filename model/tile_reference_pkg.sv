@@ -26,12 +26,10 @@ package tile_reference_pkg;
   localparam int FEED_LEAD = 4;
   localparam int FEED_HISTORY = 64;
   localparam real TILE_STATUS_MARGIN_NS = 70.0;
-  localparam real TILE_NEVER = 1.0e30;
 
   class tile_reference;
 
     real core_period = 1.0;
-    real ring_period = 20.0;
     string error_text = "";
 
     // Core domain
@@ -71,16 +69,18 @@ package tile_reference_pkg;
     bit seg_known[SEGMENT_BITS];
     real seg_tag_time[SEGMENT_BITS];
     int seg_tag[SEGMENT_BITS];
+    bit seg_cleared[SEGMENT_BITS];
     int capture_state[2];
     real capture_time[2];
     bit ring_rst_registered = 1;
-    bit ring_accepting = 1;
     bit ring_powered = 0;
-    real capture_unknown_until = TILE_NEVER;
+    longint status_ones_cleared = 0;
 
     function new();
-      foreach (seg_known[q])
+      foreach (seg_known[q]) begin
         seg_known[q] = 0;
+        seg_cleared[q] = 0;
+      end
       foreach (capture_state[s])
         capture_state[s] = 2;
       foreach (tap_active[i, b])
@@ -301,10 +301,24 @@ package tile_reference_pkg;
     // ------------------------------------------------------------------
     // Ring domain
 
+    // Captures before the first ring reset has acted are not judged
     function void capture(real t);
       for (int s = 0; s < 2; s++) begin
-        capture_state[s] = (t < capture_unknown_until) ? 2 : 0;
+        capture_state[s] = ring_powered ? 0 : 2;
         capture_time[s] = t;
+      end
+    endfunction
+
+    // The ring reset clears both status positions, whether or not the segment shifts
+    function void clear_status();
+      for (int s = 0; s < 2; s++) begin
+        if (capture_state[s] == 1 && seg_known[s] && seg_tag[s] == 0 && seg_value[s])
+          status_ones_cleared++;
+        seg_value[s] = 0;
+        seg_known[s] = 1;
+        seg_tag[s] = 0;
+        seg_cleared[s] = 1;
+        capture_state[s] = 1;
       end
     endfunction
 
@@ -314,9 +328,11 @@ package tile_reference_pkg;
           seg_known[s] = 1;
           seg_tag[s] = s + 1;
           seg_tag_time[s] = capture_time[s];
+          seg_cleared[s] = 0;
         end else if (capture_state[s] == 2) begin
           seg_known[s] = 0;
           seg_tag[s] = 0;
+          seg_cleared[s] = 0;
         end
         capture_state[s] = 1;
       end
@@ -325,10 +341,12 @@ package tile_reference_pkg;
         seg_known[q] = seg_known[q - 1];
         seg_tag[q] = seg_tag[q - 1];
         seg_tag_time[q] = seg_tag_time[q - 1];
+        seg_cleared[q] = seg_cleared[q - 1];
       end
       seg_value[0] = value;
       seg_known[0] = 1;
       seg_tag[0] = 0;
+      seg_cleared[0] = 0;
     endfunction
 
     // The bench reports every change of ring_busy at the time it drives it
@@ -346,33 +364,19 @@ package tile_reference_pkg;
     endfunction
 
     // The segment shifts whenever ring_en is high. The status positions take
-    // the status only while both ring_en and ring_busy are low; their value
-    // in and just after a ring reset is not specified.
+    // the status only while both ring_en and ring_busy are low, and read 0
+    // from a ring reset until then.
     function void ring_step(real t, bit ring_rst_n, bit ring_en, bit ring_busy, bit ring_in);
       bit now_accepting = ring_rst_registered;
       ring_rst_registered = ring_rst_n;
-      if (!now_accepting) begin
-        ring_powered = 1;
-        ring_accepting = 0;
-        capture_unknown_until = TILE_NEVER;
-        foreach (capture_state[s])
-          capture_state[s] = 2;
-        if (ring_en)
-          shift(ring_in);
-        for (int s = 0; s < 2; s++) begin
-          seg_known[s] = 0;
-          seg_tag[s] = 0;
-        end
-        return;
-      end
-      if (!ring_accepting) begin
-        ring_accepting = 1;
-        capture_unknown_until = t + 4 * ring_period;
-      end
       if (ring_en)
         shift(ring_in);
-      else if (!ring_busy)
+      if (!now_accepting) begin
+        ring_powered = 1;
+        clear_status();
+      end else if (!ring_en && !ring_busy) begin
         capture(t);
+      end
     endfunction
 
     // ring_out after the last ring_step: 0, 1, or 2 when unknown
@@ -389,6 +393,11 @@ package tile_reference_pkg;
     // 1 + TILE_STATUS_READY or 1 + TILE_STATUS_SWAP for a captured status
     function int ring_out_tag();
       return seg_tag[SEGMENT_BITS - 1];
+    endfunction
+
+    // Whether ring_out shows a status position as a ring reset cleared it
+    function bit ring_out_cleared();
+      return seg_cleared[SEGMENT_BITS - 1];
     endfunction
 
     function bit [SEGMENT_BITS-1:0] shadow_vector();

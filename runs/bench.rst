@@ -21,7 +21,8 @@ workload            distinct coarse and fine delays, distinct taps for beams b a
 core_reset          requests around a core reset, the shortest reset, lock in the first  R4
                     accepted cycle with a request and stream words
 ring_reset          ring reset in a load with ``ring_en`` held high, refusal until a      S3
-                    complete new load, ``ring_en`` in the first accepted cycle
+                    complete new load, ``ring_en`` in the first accepted cycle,
+                    statuses taken just after a ring reset, shifted out by a load
 switch_sweep        one request per cycle offset from -6 to +5 around the early flag's   R1, S1
                     rise and fall, 12 loads
 switch_reset        31 and 32 cycles between requests, core reset 0 to 31 cycles into a  R1
@@ -67,7 +68,8 @@ workload        random feed and sums, a random matrix with distinct taps for bea
                 every element and beam, past-window ones included
 swap_busy       swaps while ``ring_busy`` is high are not taken, one 5 ns after it
                 falls is, swaps on even or invalid words are not
-resets          each reset alone in traffic, an access in the first cycle after it
+resets          each reset alone in traffic, an access in the first cycle after it,
+                status positions cleared by a ring reset, shifted out after it
 ring_readback   whole segments in and out, paused bursts
 limits          saturation, rounding half up, sums wrapping up and down
 ==============  =====================================================================
@@ -188,6 +190,71 @@ tile 7 fed on even words (scratch copy of the top)         feed check fails at 3
 tile bench with ``ring_busy`` held low (scratch copy)      ring check fails at 231 ns in all five runs
 =========================================================  ============================================
 
+Status positions after a ring reset
+-----------------------------------
+
+The interface specification now fixes what the read-only ring positions hold
+in and just after a ring reset (sections Resets and Tile timing). A tile's two
+positions are cleared to 0 at every edge at which the reset acts and hold 0
+until they next shift or take their status. The top's four have no reset, and
+at the chip's pins every status is taken again at the third edge after the
+reset, before any shift can reach it. Both reference models now predict these
+bits where they used to leave them unknown.
+
+The tile bench's resets run gained a step that shifts ones into both status
+positions, keeps ``ring_busy`` high into a ring reset and turns the segment
+once after it. The top bench's ring_reset run ends with a ring reset over a
+loaded ring and a load from the first edge that counts ``ring_en``, which
+shifts out the 20 statuses taken just after the reset, ``loaded`` among them as
+0. From ``signoff run signoff/ttd_tile.toml --only design,bench,coverage -j 4``
+and the same for the top, where all three checks pass at both levels::
+
+  resets: 10 status bits read as a ring reset cleared them
+  ring_reset: 20 status bits taken just after a ring reset checked, loaded among them as 0 1 times
+
+The committed benches and models (commit ``cc08d18``) are the "before"
+column. Mutant figures are from ``signoff run signoff/ttd_tile.toml --only
+mutants -j 4``. Tile mutant 2 inverts bit 1 of the reset value in
+``status <= 2'b00;`` (``tile_matrix.sv``, line 59).
+
+==============================  ==========================  ================================
+item                            before                      after
+==============================  ==========================  ================================
+tile mutant 2                   survived                    caught by limits, ring cycle 331
+tile mutants, all and control   29 of 30, 20 of 20          30 of 30, 20 of 20
+tile resets run                 50 us, 2,163 bits checked   63 us, 2,828 bits checked
+top ring_reset run              17 us, 7,252 bits checked   21 us, 10,188 bits checked
+==============================  ==========================  ================================
+
+Every tile run now catches a reset value other than 0 in its first load, which
+shifts out the zeros of the power-up ring reset. We also applied faults by
+hand to scratch copies of the RTL and ran the bench built as sign-off builds
+it.
+
+================================================  ==================================================
+fault                                             result
+================================================  ==================================================
+tile status reset value ``2'b01``                 resets fails at ring cycle 332
+tile status reset value ``2'b10`` or ``2'b11``    resets fails at ring cycle 331
+tile status kept through the reset                resets fails at ring cycle 1713, after the ring
+                                                  reset alone, which clears a ``ready`` of 1
+only the ``swap_toggle`` position kept            resets fails at ring cycle 2377, in the new step
+top ``loaded`` kept through the reset             ring_reset fails at ring cycle 14524, in the new
+                                                  step and nowhere earlier in the run
+tile status reset value ``2'b11``, top bench      ring_reset passes
+================================================  ==================================================
+
+The top's mutant check (``signoff run signoff/cuanza_ttd.toml --only mutants
+-j 4``, 580 s) catches 30 of 30 and 18 of 20, with one mutant set aside. Its
+only survivors are mutants 91 and 99 of the table below. The draw no longer
+holds the mutant 30 described there.
+
+Both benches with the new models also pass every run in the simulator's
+four-state runs (all registers starting unknown, with the commands of
+``make sim-tile`` and ``make sim-top``), and sign-off's gate-level simulation
+(``--only gatesim``) passes 10 of 10 items for the tile and 22 of 22 for the
+top.
+
 Weaknesses
 ----------
 
@@ -210,8 +277,9 @@ Weaknesses
 - Verilator starts from zeros. Only the simulator's four-state runs
   (``make sim-top``, ``make sim-tile``) show that unwritten SRAM words stay
   out of the output.
-- The tile model leaves the status positions open in and just after a ring
-  reset, which the specification does not fix; one tile mutant there survives.
+- The zeros that a ring reset leaves in the tiles' status positions never
+  reach the chip's ``ring_out``, so only the tile bench checks them. A scratch
+  copy with the reset value ``2'b11`` passes the top's ring_reset run.
 - No port shows a feeder that also reads the blocks that lie before the lock
   (top mutants 91 and 99, the guard of the read request in ``feeder_0`` and
   ``feeder_4`` stuck at 1). Such a read comes in an odd cycle, in which the

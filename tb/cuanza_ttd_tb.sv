@@ -383,6 +383,8 @@ module cuanza_ttd_tb;
   longint words_checked = 0;
   longint valid_words_checked = 0;
   longint ring_bits_checked = 0;
+  longint reset_captures_checked = 0;
+  longint loaded_cleared_checked = 0;
   int decisions_checked = 0;
   int min_ring_bits = RING_BITS;
 
@@ -559,30 +561,36 @@ module cuanza_ttd_tb;
     logic observed = ring_out;
     chip_reference kept[$];
     int first_expected = 2;
+    int first_capture = 0;
 
     foreach (branches[n]) begin
       int expected = branches[n].expected_ring_out();
-      if (n == 0)
+      if (n == 0) begin
         first_expected = expected;
+        first_capture = branches[n].out_reset_capture;
+      end
       if (expected == 2 || observed === expected[0])
         kept.push_back(branches[n]);
     end
     if (kept.size() == 0) begin
-      fail($sformatf("ring cycle %0d (%0.3f ns): ring_out %b expected %0d", ring_cycle, $realtime, observed,
-                     first_expected));
+      fail($sformatf("ring cycle %0d (%0.3f ns): ring_out %b expected %0d%s", ring_cycle, $realtime, observed,
+                     first_expected, first_capture != 0 ? " (status taken just after a ring reset)" : ""));
       kept.push_back(branches[0]);
     end
     branches = kept;
-    if (first_expected != 2)
+    if (first_expected != 2) begin
       ring_bits_checked++;
+      if (first_capture != 0)
+        reset_captures_checked++;
+      if (first_capture == 1 + POS_LOADED && first_expected == 0)
+        loaded_cleared_checked++;
+    end
 
     ring_rst_n = !entry.reset;
     ring_en = entry.en;
     ring_in = entry.data;
-    foreach (branches[n]) begin
-      branches[n].ring_period = 2 * ring_half;
+    foreach (branches[n])
       branches[n].ring_step(ring_next_edge, !entry.reset, entry.en, entry.data);
-    end
     ring_cycle++;
     ->ring_done;
   endtask
@@ -917,6 +925,8 @@ module cuanza_ttd_tb;
   task automatic test_ring_reset();
     ring_vector_t vector;
     int sent = RING_BITS / 3;
+    longint checked;
+    longint cleared;
 
     power_up();
     start_traffic();
@@ -954,6 +964,23 @@ module cuanza_ttd_tb;
     stimulus.draw(D_MIN, 60);
     load_config();
     switch_and_settle(300);
+
+    // The first ring_en sample that counts after a ring reset starts a load.
+    // It shifts out every status as taken at the third edge after the reset,
+    // loaded as 0 where the ring was loaded before.
+    step("ring reset over a loaded ring, then a load from the first edge that counts ring_en");
+    if (!branches[0].loaded)
+      fail("bench: the ring is not loaded before the ring reset");
+    checked = reset_captures_checked;
+    cleared = loaded_cleared_checked;
+    ring.hold(3, 1, 0);
+    ring.hold(RESET_DELAY + 1, 0, 0);
+    stimulus.draw(D_MIN, 60);
+    load_config();
+    if (reset_captures_checked - checked != STATUS_COUNT || loaded_cleared_checked - cleared != 1)
+      fail($sformatf("bench: %0d of %0d statuses taken after the ring reset read back, loaded as 0 %0d times",
+                     reset_captures_checked - checked, STATUS_COUNT, loaded_cleared_checked - cleared));
+    switch_and_settle(300, ACCEPT, "switch after a load that began right after a ring reset");
   endtask
 
   function automatic string outcome_text(longint c);
@@ -1448,6 +1475,8 @@ module cuanza_ttd_tb;
 
     $display("%s: %0d cycles, %0d words checked (%0d valid), %0d ring_out bits checked, %0d decisions checked",
              test_name, core_cycle, words_checked, valid_words_checked, ring_bits_checked, decisions_checked);
+    $display("%s: %0d status bits taken just after a ring reset checked, loaded among them as 0 %0d times", test_name,
+             reset_captures_checked, loaded_cleared_checked);
     if (words_checked < 1000 || valid_words_checked < 500)
       fail("bench: too few beam-sum words checked");
     if (ring_bits_checked < min_ring_bits)

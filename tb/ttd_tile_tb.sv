@@ -309,6 +309,7 @@ module ttd_tile_tb;
   longint wraps_low = 0;
   longint ring_bits_checked = 0;
   longint status_checked[2][2];
+  longint cleared_bits_checked = 0;
   int latency_min = 1000;
   int latency_max = -1;
 
@@ -475,9 +476,12 @@ module ttd_tile_tb;
       if (ring_out !== expected[0])
         fail($sformatf("ring cycle %0d (%0.3f ns): ring_out %b expected %0d%s", ring_cycle, $realtime, ring_out,
                        expected, tag == 1 + TILE_STATUS_READY ? " (status ready)"
-                                 : tag == 1 + TILE_STATUS_SWAP ? " (status swap_toggle)" : ""));
+                                 : tag == 1 + TILE_STATUS_SWAP ? " (status swap_toggle)"
+                                 : model.ring_out_cleared() ? " (status position cleared by the ring reset)" : ""));
       if (tag != 0)
         status_checked[tag - 1][expected]++;
+      if (model.ring_out_cleared())
+        cleared_bits_checked++;
     end
 
     if (ring_plan.entries.size() > 0)
@@ -767,6 +771,9 @@ module ttd_tile_tb;
   task automatic test_resets();
     int none[$];
     longint first;
+    bit [SEGMENT_BITS-1:0] vector;
+    longint cleared;
+    longint checked;
 
     power_up();
     start_traffic(90);
@@ -815,6 +822,21 @@ module ttd_tile_tb;
     ring_plan.burst('0, SEGMENT_BITS, 1, none, 0, 0, 1);
     wait_ring_idle();
     swap_and_settle(200);
+
+    // The same with ones in both status positions, shifted in with the busy
+    // flag held high up to the reset, so that a reset that leaves either
+    // position set shows in the turn after it
+    cleared = model.status_ones_cleared;
+    checked = cleared_bits_checked;
+    vector = stimulus.segment();
+    vector[1:0] = 2'b11;
+    ring_plan.burst(vector, SEGMENT_BITS, 0, none, 0, 1, 0);
+    ring_plan.reset(3, 1, 0);
+    ring_plan.idle(1, 1);
+    ring_plan.burst('0, SEGMENT_BITS, 1, none, 0, 0, 1);
+    wait_ring_idle();
+    expect_count("status ones cleared by the ring reset", model.status_ones_cleared - cleared, 2);
+    expect_count("cleared status positions read back", cleared_bits_checked - checked, 2);
 
     // Ring reset in the middle of a load with ring_en held high across it.
     // The bit of the cycle that ends the reset is not kept, so one bit more
@@ -920,7 +942,6 @@ module ttd_tile_tb;
 
     model = new();
     model.core_period = core_period;
-    model.ring_period = RING_PERIOD;
     stimulus = new();
     ring_plan = new();
 
@@ -957,6 +978,7 @@ module ttd_tile_tb;
     $display("%s: %0d ring_out bits checked; ready read as 0/1 %0d/%0d times, swap_toggle %0d/%0d times", test_name,
              ring_bits_checked, status_checked[TILE_STATUS_READY][0], status_checked[TILE_STATUS_READY][1],
              status_checked[TILE_STATUS_SWAP][0], status_checked[TILE_STATUS_SWAP][1]);
+    $display("%s: %0d status bits read as a ring reset cleared them", test_name, cleared_bits_checked);
     if (words_checked == 0)
       fail("bench: no word checked");
     if (failures > 0)
