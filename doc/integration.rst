@@ -106,6 +106,24 @@ refused until a full ring load has followed it. After a core reset, the first
 ``elem_valid`` or ``bsum_in_valid`` fixes the sample phase, and each tile adds
 zero until its windows refill (status bit ``ready``).
 
+Power-up
+--------
+
+The chip brings the block up in this order.
+
+1. Start both clocks with ``scan_en`` low, and hold ``rst_n`` and
+   ``ring_rst_n`` low for at least two edges of their clocks.
+2. Release ``ring_rst_n``, then ``rst_n``. Each release acts six edges after
+   it is sampled high, and every read-only ring position holds its status
+   from the third ``ring_clk`` edge after that.
+3. Start the streams. The first ``elem_valid`` or ``bsum_in_valid`` fixes the
+   sample phase.
+4. Load the whole ring, wait seven ``ring_clk`` cycles and raise
+   ``beam_switch``. Read ``accepted_toggle`` with the next load.
+
+After scan shift the same order applies from step 1, because scan leaves
+every register, the shadows included, in an arbitrary state.
+
 Configuration ring and beam switch
 ----------------------------------
 
