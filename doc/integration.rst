@@ -7,10 +7,9 @@ netlist, so the die moves a little with each change of the tile's RTL. It sits n
 interface on its south edge and the clock, strobe, ring and scan pins on its
 west edge. The ports and their cycle rules are given in the Cuanza-TTD
 interface specification. This page lists what the chip must provide and what
-it can expect. Figures marked (est.) are estimates until layout. The
-hand-off views below have been written from the routed layouts in a trial run
-only, against sign-off runs of the design and bench checks, and none has been
-made from a passing whole sign-off yet.
+it can expect. Figures marked (est.) are estimates until layout. Release
+1.0 is built from commit ``da30429``, and the hand-off views and the figures
+on this page come from its clean rebuild (``runs/release.rst``).
 
 Power
 -----
@@ -22,7 +21,15 @@ are placed that way. A different bump map must be checked again. Of the 3%
 static IR drop per rail, the block takes 2% at the top level and 1% in each
 tile. The analysis takes the bumps as ideal sources, so the drop in the
 package and the bumps is outside this budget. Each of the eight SRAMs is
-counted at 4 mW.
+counted at 4 mW on top of its Liberty power.
+
+On the mission window of the workload (every word valid, random samples,
+distinct delays and taps, a ring load running), the block draws 213.6 mW at
+TT, of which the eight tiles take 130.8 mW, the SRAMs 55.4 mW and the top's
+own cells 27.4 mW. The static drop is 1.55% on VDD and 1.92% on VSS at the
+top, both worst at the south pin band, and 0.61% and 0.68% inside a tile
+(``runs/power_window.rst``). These figures rest on the SRAM's typical-only
+model and are estimates.
 
 Clocks
 ------
@@ -172,6 +179,20 @@ chain      clock           content
 5 to 8     ``clk_core``    the top's own core chains
 9          ``ring_clk``    the top's own ring chain
 =========  ==============  ==============================================
+
+Latencies
+---------
+
+The bench measures these in its workload runs, and ``make handoff`` copies
+them from the sign-off reports of the same build into ``latencies.json``.
+
+=========================================  ======  ==================================
+figure                                     cycles  run
+=========================================  ======  ==================================
+beam-sum latency of the chip               20      top bench, workload, release 1.0
+element latency less the programmed delay  16      top bench, workload, release 1.0
+beam-sum latency of one tile               2       tile bench, every run, release 1.0
+=========================================  ======  ==================================
 
 Hand-off views
 --------------

@@ -60,15 +60,15 @@ specification's limits add for the memory, whose model is typical only. The
 split below comes from the per-instance powers in the check's IR script and in
 ``power/instances.tsv``.
 
-=========================  ========  ======
-part                       power     share
-=========================  ========  ======
+=========================  =========  ======
+part                       power      share
+=========================  =========  ======
 8 tiles, own runs          130.75 mW  61.2%
 8 SRAMs, Liberty           23.45 mW   11.0%
 8 SRAMs, 4.0 mW added      32.00 mW   15.0%
 the top's own cells        27.36 mW   12.8%
 total                      213.55 mW  100%
-=========================  ========  ======
+=========================  =========  ======
 
 The IR analysis draws these same powers from the top's grid, each tile's and
 each SRAM's at the instance, so the tile's current enters the top's drop as

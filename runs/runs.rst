@@ -189,3 +189,23 @@ reached by that run.
      - none short of tracks
      - 0 router markers, sign-off drc passes
      - same layout as ``4195bbd``
+   * - power_window
+     - both
+     - ``ebd2821``
+     - power and IR drop on the mission window of the workload
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 16.34 mW, 0.68%; top 213.6 mW, 1.55% / 1.92%
+   * - release
+     - both
+     - ``da30429``
+     - clean checkout: ``make signoff`` in one piece, release bars, hand-off views
+     - +45.3 ps (sign-off)
+     - 0
+     - +5.7 ps at FF (sign-off)
+     - none short of tracks
+     - 0 router markers, sign-off drc passes
+     - tile 7,786.2 um2, top 111,122 um2 (outline goals met)
