@@ -160,6 +160,12 @@ The run takes 61.5 us of simulated time instead of 7.7 us, 1.7 s in RTL and
 24 s on the final netlist. The whole power check took 490 s and gives
 82.5 mW (TT), of which 55.4 mW are the tiles and SRAMs.
 
+Since commit ``26cf093`` both workload runs end with at least 12 us of
+mission traffic, and the power check counts only that window, which the
+bench marks with ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. The
+top's power run now lasts 73.5 us. The figures of that window are in
+``runs/power_window.rst``.
+
 Tile checks from a random start
 -------------------------------
 
