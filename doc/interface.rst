@@ -262,8 +262,25 @@ sample ``m`` is
 
 which fits 12 bits. A tap index of ``4W`` or more (possible when ``4W`` is not
 a power of two) selects a zero tap. ``contribution`` for beam ``b`` of sample ``m`` is the sum
-of ``P_k(m, b)`` over the eight tiles. A tile contributes zero while its window
-holds samples from before the lock: ``P_k(m, b) = 0`` for ``N < W + 2``.
+of ``P_k(m, b)`` over the eight tiles.
+
+A tile contributes zero, ``P_k(m, b) = 0`` on both words of sample ``m``, in
+two cases:
+
+- its window holds samples from before the lock (``N < W + 2``);
+- it has not loaded its active matrix since the last core reset, that is,
+  sample ``m`` comes before the sample ``S`` of the first accepted beam switch
+  after the reset (see Beam switch).
+
+From sample ``S`` on, both words use the loaded matrix, so the tile adds
+nothing on the matrix that the reset left. Since an accepted switch loads all
+eight tiles on the same sample and a refused one loads none, the chip's
+contribution after a core reset is zero up to sample ``S`` and starts whole on
+it (windows permitting). A ring reset does not change this state.
+
+Release 1.0 had only the first case. After a core reset its tiles added the
+tap-0 sum of their elements at ``D_MIN`` onto every beam from ``N = W + 2``
+until the first accepted switch.
 
 Latency
 ~~~~~~~
@@ -330,13 +347,15 @@ load. What they hold in and just after a ring reset is given under Resets.
    * - ``loaded``
      - the ring has shifted a whole multiple of ``L`` bits since the ring reset, at least ``L``
    * - ``accepted_toggle``
-     - changes on every accepted beam switch
+     - changes on every beam switch that the top accepts; it reports the
+       decision only, not that the tiles contribute (read their ``ready``)
    * - ``refused_toggle``
      - changes on every refused beam switch
    * - ``phase_error_toggle``
      - changes on every ``elem_valid`` on an odd cycle
    * - tile ``ready``
-     - the tile's windows hold only samples from since the lock
+     - the tile contributes: its windows hold only samples from since the
+       lock, and it has loaded its active matrix since the last core reset
    * - tile ``swap_toggle``
      - changes each time the tile loads its active matrix
 
@@ -383,9 +402,10 @@ An accepted request applies to the beam sample ``S`` whose even word is at
   samples ``n >= N_k = S + k - 5`` of ``y`` (with blanking, as above).
 
 So the output beam sample ``S`` (at ``bsum_out`` from cycle ``c_S + 20``) is the
-first one formed with the new tap indices in every tile, and the interpolators
+first one formed with the new tap indices in every tile. The interpolators
 and the blanking give a transient of up to ``W + 10`` samples in each element's
-contribution after that. The last tile loads its matrix ``c_s + 28`` cycles
+contribution after that. After a core reset, ``S`` of the first accepted
+switch is also the first sample to which the tiles contribute. The last tile loads its matrix ``c_s + 28`` cycles
 after the request at most. The shadows may change from the first shift of a
 new burst on, which is four ``ring_clk`` cycles after ``ring_en`` is sampled,
 so a controller needs no quiet time after a request.
@@ -431,9 +451,18 @@ same counts hold for ``ring_rst_n`` and ``ring_en`` on ``ring_clk``.
 
 A core reset alone sets, in every feeder and tile in the same cycle: the phase
 free (no lock), every active coarse delay to ``D_MIN``, every active tap index
-to 0, no swap in flight, every tile not ready. ``bsum_out_valid`` is low for
+to 0, no swap in flight, every tile not loaded and not ready. ``bsum_out_valid`` is low for
 every word that entered while the core was in reset. The shadow matrices,
-shadow coarse delays and the ring state are kept.
+shadow coarse delays and the ring state are kept. The chip then adds nothing
+to the beams until the first accepted beam switch after the reset (see
+Contribution), also where its windows have refilled long before.
+
+A controller reads whether the chip contributes from the eight tile
+``ready`` bits of a ring load: all eight read 1 only once the windows have
+refilled and a switch has been accepted since the last core reset. A core
+reset that the controller did not cause therefore shows as eight zeros in the
+next load. ``accepted_toggle`` is no such indication, since it reports only the
+top's decision on a request and is kept through a core reset.
 
 A ring reset alone stops any burst, clears ``loaded``, and keeps the shadow
 contents. Until ``ring_en`` has been sampled low after the ring reset, it is
@@ -641,7 +670,11 @@ All counts are at the tile's ports, in ``clk_core`` cycles.
   ``t + 6``.
 - Number the feed samples since the tile's reset ended 0, 1, 2, ... The tile's
   partial sums are zero while the newest sample of its window has a number
-  below ``W + 2``. The status bit ``ready`` is high from then on.
+  below ``W + 2``, and on every word up to the first matrix load after the
+  reset (the load's own odd word included). The first word after that load
+  uses the new matrix and is the first with a partial sum. The status bit
+  ``ready`` is high once both hold, and stays high until the next core reset.
+  A ring reset leaves this state alone.
 - ``rst_n`` is registered once inside the tile: sampled low at edge ``E``, it
   acts at edge ``E + 1``. ``ring_rst_n`` likewise on ``ring_clk``. A word
   whose pass through the tile meets a core reset leaves with ``valid`` = 0,
