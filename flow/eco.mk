@@ -166,6 +166,13 @@ $(top_eco).gds: $(top_eco).odb flow/top/gds.py $(tile_eco_final).gds $(tile_eco_
 top-eco: $(top_eco).gds
 .PHONY: top-eco
 
+# The top's own netlist, DEF, parasitics and database of release 1.1, as
+# sign-off reads them, against release 1.0's digests: nothing of the top's
+# own was added, moved or routed anew
+eco-top-frozen: $(top_eco).odb
+	python3 flow/eco/check_start.py --digests $(eco_digests) --level $(top_design) --folder $(top_eco_build)
+.PHONY: eco-top-frozen
+
 # Its whole sign-off reads the ECO tile's own run
 top-eco-signoff: $(top_eco).gds $(tile_eco_view_files) $(eco_src)/patched
 	signoff run signoff/$(top_design)_eco.toml -j $(THREADS) --out build/signoff/$(top_design)_eco
@@ -244,7 +251,7 @@ eco-reset-layout-fault: $(eco_reset_dir)/ttd_tile.v $(eco_src)/patched $(scan_si
 	@grep -q 'BENCH FAIL core reset: bsum_out_valid=x' $(eco_reset_dir)/fault/tile_core.log
 	@echo "reset check of the layout failed on the planted fault, as it should"
 .PHONY: eco-reset-layout-fault
-ECO_CHECKS = eco-start-fault tile-eco-cut-check eco-scan-sim eco-flat eco-reset-check eco-reset-layout eco-reset-layout-fault
+ECO_CHECKS = eco-start-fault eco-top-frozen tile-eco-cut-check eco-scan-sim eco-flat eco-reset-check eco-reset-layout eco-reset-layout-fault
 
 # Continuous integration: lock, design and bench of both ECO configurations
 # on the patched copy

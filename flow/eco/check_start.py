@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Compares rebuilt views of release 1.0 with the digests recorded for it.
+"""Compares views with the digests recorded for release 1.0.
 
 Each line of the digest file is 'SHA256  PATH', PATH from the project's root;
 lines that start with '#' are comments. Only the paths under the given level's
-folder are checked, and a level with no line fails.
+folder are checked, and a level with no line fails. With --folder the files
+of the same names in that folder are checked instead, such as copies.
 """
 
 import argparse
@@ -24,6 +25,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--digests", required=True)
 parser.add_argument("--level", required=True, help="design name, such as ttd_tile")
 parser.add_argument("--root", default=".", help="folder that stands for the project's root")
+parser.add_argument("--folder", help="folder whose files of the same names are checked")
 args = parser.parse_args()
 
 entries = []
@@ -43,15 +45,19 @@ if not mine:
 
 bad = 0
 for sha, path in mine:
-    local = os.path.join(args.root, path)
+    if args.folder:
+        local = os.path.join(args.folder, os.path.basename(path))
+    else:
+        local = os.path.join(args.root, path)
+    shown = os.path.relpath(local, args.root) if not args.folder else local
     if not os.path.isfile(local):
-        print("start: %s MISSING" % path)
+        print("start: %s MISSING" % shown)
         bad += 1
     elif digest(local) != sha:
-        print("start: %s DIFFERS from release 1.0" % path)
+        print("start: %s DIFFERS from release 1.0" % shown)
         bad += 1
     else:
-        print("start: %s matches" % path)
+        print("start: %s matches release 1.0" % shown)
 
 if bad:
     sys.exit("start: FAIL, %d of %d views of %s are not those of release 1.0" % (bad, len(mine), args.level))
