@@ -182,3 +182,76 @@ recorded under ``runs/``; "fails" gives what failed and the record of it.
 The testbench also runs stream_phase (gaps in the streams and ``elem_valid`` on
 the wrong phase) and saturation (full-scale input on the fractional phases),
 which cover cases that no fault above names.
+
+Change after release 1.0
+------------------------
+
+Release 1.1 adds the contribution flag of each tile: from a core reset until
+the tile's first matrix load after it, the tile adds nothing to the beams
+(interface specification, sections Contribution, Beam switch and Resets). The
+plan of the change was reviewed in the same way before it was built. Rows E1
+to E4 are the faults found. The tests named run in sign-off's bench check of
+the release 1.1 configurations (``ttd_tile_eco``, ``cuanza_ttd_eco``); the
+runs are steps of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - E1
+     - If the early busy flag fell with the late one, the top would accept a
+       switch that every tile refuses, and the chip would add nothing while
+       ``accepted_toggle`` reports the switch as accepted.
+     - high as stated
+     - No fault of the design as specified: the late flag falls at edge
+       ``k' + 5`` and the early flag at ``k' + 6``, so every tile sees the
+       ring idle about one ring cycle before the top can accept. A test was
+       added.
+     - chip: flag_fall_load, flag_fall_reset (a switch at every cycle from
+       -50 ns to +50 ns around the early flag's fall, after a load and after
+       a ring reset; every tile contributes or none)
+     - passes
+   * - E2
+     - A flag that rises with the matrix but gates the partial sums one
+       register later lets the odd word (beams 8-15) of the sample before the
+       load carry the tap-0 sum while its even word carried nothing.
+     - medium
+     - The flag is set by the qualified load, cleared by the core reset with
+       priority, and gates the partial-sum register at the same edge at which
+       the active matrix loads, so the first word with the new matrix is the
+       first with a partial sum.
+     - tile: first_load; chip: first_switch (both words of the samples on
+       each side of the first load after a core reset)
+     - passes
+   * - E3
+     - After a core reset that the controller did not cause, every tile
+       stopped contributing and nothing on the ring showed it.
+     - medium
+     - The tile status ``ready`` means "the tile contributes" (windows refilled
+       and a matrix loaded since the core reset), and ``accepted_toggle``
+       reports only the top's decision.
+     - tile: reset_status; chip: core_reset_alone (a core reset alone in
+       traffic, a load that reads every ``ready`` as 0, a switch, a load that
+       reads them as 1)
+     - passes
+   * - E4
+     - The ECO's start is a rebuild of release 1.0 that nothing compared with
+       the signed-off release, so a rebuild that differed would pass the
+       ``[frozen]`` check unnoticed.
+     - low
+     - The ECO stage first compares the rebuilt views of release 1.0 (netlist,
+       DEF, SPEF and database of both levels) with the digests recorded for
+       release 1.0 and stops on a mismatch.
+     - the start check in ``make signoff``, and ``make eco-start-fault``, in
+       which a DEF with one cell moved by a site is refused
+     - passes
+
+The tile bench also runs ``scan`` and the chip bench ``refused_switch`` and
+``scan_reset`` (scan shift, then the resets, a load and a switch), which no
+row above names.

@@ -110,8 +110,21 @@ is low. After power-up, assert both resets, then load the whole ring before
 the first beam switch, because the shadow banks are not reset. A ring reset
 alone keeps the shadows and the datapath running, but every beam switch is
 refused until a full ring load has followed it. After a core reset, the first
-``elem_valid`` or ``bsum_in_valid`` fixes the sample phase, and each tile adds
-zero until its windows refill (status bit ``ready``).
+``elem_valid`` or ``bsum_in_valid`` fixes the sample phase. The chip then adds
+zero to every beam until its windows have refilled and the first beam switch
+after the reset has been accepted, which loads every tile's matrix on the same
+beam sample. A chip that is reset alone, or brought up after the others of a
+panel, therefore leaves the steered sums of the chips behind it untouched
+(each beam 1/16 weaker) until the controller switches it. Release 1.0 added
+the tiles' unsteered tap-0 sums in that time.
+
+A controller learns that the chip contributes from the eight tile ``ready``
+bits of a ring load, which read 1 only once the windows have refilled and a
+switch has been accepted since the last core reset. They read 0 after any
+core reset, also one that the controller did not cause, until the next
+accepted switch. ``accepted_toggle`` only reports the top's decision on a
+request, and a core reset clears it to 0, so it cannot show this: after a
+reset it reads as if a switch had been accepted whenever it was 1 before.
 
 Power-up
 --------
@@ -126,7 +139,10 @@ The chip brings the block up in this order.
 3. Start the streams. The first ``elem_valid`` or ``bsum_in_valid`` fixes the
    sample phase.
 4. Load the whole ring, wait seven ``ring_clk`` cycles and raise
-   ``beam_switch``. Read ``accepted_toggle`` with the next load.
+   ``beam_switch``. Read ``accepted_toggle`` with the next load. Until that
+   switch is accepted, the chip adds nothing to the beams.
+5. Load the ring again (or go on with the next image) and check that all
+   eight tile ``ready`` bits read 1: the chip now contributes.
 
 After scan shift the same order applies from step 1, because scan leaves
 every register, the shadows included, in an arbitrary state.
@@ -151,11 +167,13 @@ Configuration ring. We load and switch as follows.
    apply from the beam sample whose even word reaches ``bsum_in`` 12 or 13
    cycles after the request.
 4. Read ``accepted_toggle`` and ``refused_toggle`` with the next load to confirm
-   the switch.
+   the switch, and the tile ``ready`` bits to confirm that the chip
+   contributes.
 
 A request during a load is refused. One within about three ``clk_core`` cycles
 of the early flag changing may go either way. In every case a switch is applied
-to all tiles or to none. A new load can start right after a request,
+to all tiles or to none, so after a core reset the chip contributes whole or
+not at all. A new load can start right after a request,
 because the shadows change only at the first shift, four ``ring_clk`` cycles
 after ``ring_en`` is sampled. After a ring reset the controller must hold
 ``ring_en`` low for at least one cycle before a new load.
@@ -171,14 +189,21 @@ leaves every register, the active matrices and coarse delays too, in an
 arbitrary state, so the chip applies a core reset and a ring reset, and
 loads the ring again, before it returns to mission mode.
 
-=========  ==============  ==============================================
-chain      clock           content
-=========  ==============  ==============================================
-0 to 3     ``clk_core``    the tile's four core chains, through tiles 0 to 7
-4          ``ring_clk``    the tile's ring chain, through tiles 0 to 7
-5 to 8     ``clk_core``    the top's own core chains
-9          ``ring_clk``    the top's own ring chain
-=========  ==============  ==============================================
+The lengths below are those that the scan shift simulation of release 1.1's
+routed netlists traced and shifted. Release 1.1 adds the contribution flag of
+each tile at the end of the tile's core chain 3, so chip chain 3 is eight
+flops longer than in release 1.0 (8,144), and its length stays even.
+
+=========  ==============  ======  ==============================================
+chain      clock           flops   content
+=========  ==============  ======  ==============================================
+0 to 2     ``clk_core``    8,160   the tile's core chains 0 to 2, through tiles 0 to 7
+3          ``clk_core``    8,152   the tile's core chain 3, through tiles 0 to 7
+4          ``ring_clk``    2,616   the tile's ring chain, through tiles 0 to 7
+5 to 7     ``clk_core``    2,477   the top's own core chains
+8          ``clk_core``    2,475   the top's own core chain
+9          ``ring_clk``    343     the top's own ring chain
+=========  ==============  ======  ==============================================
 
 Latencies
 ---------

@@ -462,7 +462,8 @@ A controller reads whether the chip contributes from the eight tile
 refilled and a switch has been accepted since the last core reset. A core
 reset that the controller did not cause therefore shows as eight zeros in the
 next load. ``accepted_toggle`` is no such indication, since it reports only the
-top's decision on a request and is kept through a core reset.
+top's decision on a request. A core reset clears it to 0, so after one it
+changes only if it was 1, and a change then looks like an accepted switch.
 
 A ring reset alone stops any burst, clears ``loaded``, and keeps the shadow
 contents. Until ``ring_en`` has been sampled low after the ring reset, it is
