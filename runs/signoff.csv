@@ -33,3 +33,19 @@ ttd_tile,setup_slack_ns,0.033634
 ttd_tile,synth_cells,21395
 ttd_tile,timed_endpoints,18434
 ttd_tile,wire_length_um,178682
+ttd_tile_eco,bench_bsum_latency_cycles,2
+ttd_tile_eco,bench_power_from_ns,235531
+ttd_tile_eco,bench_power_to_ns,247550
+ttd_tile_eco,cell_area_um2,3872.51
+ttd_tile_eco,core_area_um2,7399.64
+ttd_tile_eco,die_area_um2,7786.2
+ttd_tile_eco,excepted_endpoints,1292
+ttd_tile_eco,exceptions,5
+ttd_tile_eco,hold_slack_ns,0.009297
+ttd_tile_eco,max_delays_ns,1
+ttd_tile_eco,period_ns,1
+ttd_tile_eco,power_mw,16.3457
+ttd_tile_eco,setup_slack_ns,0.032145
+ttd_tile_eco,synth_cells,21517
+ttd_tile_eco,timed_endpoints,18438
+ttd_tile_eco,wire_length_um,177950
