@@ -9,8 +9,9 @@ handoff_verdict = PASS
 handoff_corners = SS TT FF
 handoff_modes = func shift
 
-# Per level: final database, sign-off report and bench figures
+# Per level: final database, timing views, sign-off report and bench figures
 tile_handoff = $(tile_final)
+handoff_tile_views = $(tile_routed_views)
 top_handoff = $(top_build)/final/$(top_design)
 handoff_report = build/signoff/$(1)/report.json
 tile_handoff_figures = bsum_latency_cycles
@@ -19,12 +20,12 @@ top_supply_layers = M8 M9
 
 handoff_inputs = $(foreach level,tile top,$(addprefix $($(level)_handoff),.odb .def .gds) \
     $(call handoff_report,$($(level)_design))) \
-  $(tile_routed_views)/$(tile_design).lef $(foreach corner,$(handoff_corners),$(tile_routed_views)/$(tile_design)_$(corner).lib)
+  $(handoff_tile_views)/$(tile_design).lef $(foreach corner,$(handoff_corners),$(handoff_tile_views)/$(tile_design)_$(corner).lib)
 
 # The top at a corner: its cells, the clock buffers, the SRAM's view, which
 # is typical only, and the tile's view of that corner
 handoff_top_libs = $(call corner_libs,$(top_vt),$(1)) $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(top_clock_vt)_$(1)_nldm_220122.lib.gz \
-  $(PLATFORM_LIB)/fakeram_256x64.lib $(tile_routed_views)/$(tile_design)_$(1).lib
+  $(PLATFORM_LIB)/fakeram_256x64.lib $(handoff_tile_views)/$(tile_design)_$(1).lib
 
 # Timing view of the top at one corner, in a session of its own
 define handoff_top_view
@@ -62,7 +63,7 @@ handoff: FORCE
 # Abstracts: the tile's as the top was built and signed off with it. The
 # top's grid has no pins of its own, so a copy of its database gets them on
 # the mesh.
-	cp $(tile_routed_views)/$(tile_design).lef $(HANDOFF)/
+	cp $(handoff_tile_views)/$(tile_design).lef $(HANDOFF)/
 	FLOW_INPUT=$(top_handoff).odb FLOW_SUPPLY_LAYERS="$(top_supply_layers)" FLOW_OUTPUT=$(handoff_work)/$(top_design)_pins.odb \
 	  $(call run_pnr,flow/handoff/supply_pins.tcl,$(handoff_work)/$(top_design)_pins.log)
 	FLOW_INPUT=$(handoff_work)/$(top_design)_pins.odb FLOW_OUTPUT=$(HANDOFF)/$(top_design).lef \
@@ -85,7 +86,7 @@ handoff: FORCE
 # Timing views: the tile's as the top's sign-off read them, the top's written
 # the same way, from constraints without set_driving_cell, since the model
 # counts the driving cell into every arc of an input
-	cp $(foreach corner,$(handoff_corners),$(tile_routed_views)/$(tile_design)_$(corner).lib) $(HANDOFF)/
+	cp $(foreach corner,$(handoff_corners),$(handoff_tile_views)/$(tile_design)_$(corner).lib) $(HANDOFF)/
 	grep -v '^ *set_driving_cell' $(top_sdc) > $(handoff_work)/$(top_design)_views.sdc
 	$(foreach corner,$(handoff_corners),$(call handoff_top_view,$(corner)))
 
