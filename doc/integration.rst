@@ -208,24 +208,28 @@ chain      clock           flops   content
 Latencies
 ---------
 
-The bench measures these in its workload runs, and ``make handoff`` copies
+The bench measures these in its workload runs, and the hand-off target copies
 them from the sign-off reports of the same build into ``latencies.json``.
+Release 1.1 keeps every latency of release 1.0.
 
 =========================================  ======  ==================================
 figure                                     cycles  run
 =========================================  ======  ==================================
-beam-sum latency of the chip               20      top bench, workload, release 1.0
-element latency less the programmed delay  16      top bench, workload, release 1.0
-beam-sum latency of one tile               2       tile bench, every run, release 1.0
+beam-sum latency of the chip               20      top bench, workload, release 1.1
+element latency less the programmed delay  16      top bench, workload, release 1.1
+beam-sum latency of one tile               2       tile bench, every run, release 1.1
 =========================================  ======  ==================================
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``, once
-``make signoff`` has passed at both levels. Every view comes from the final
-databases of that build. The target reads each level's sign-off report
-(``build/signoff/NAME/report.json``) and stops unless the run passed. A
+``make eco-handoff`` writes the views of release 1.1 into ``build/handoff/``,
+at the end of ``make signoff``, once both release 1.1 configurations have
+passed. Every view comes from the ECO databases of that build: the ECO tile's
+layout, netlist, parasitics and timing views, and the top's of release 1.0,
+whose GDS holds the ECO tile. The target reads each level's sign-off report
+(``build/signoff/NAME_eco/report.json``) and stops unless the run passed.
+``make handoff`` writes release 1.0's views in the same way. A
 missing input or a failed step stops it as well, and nothing is rebuilt on
 the way.
 

@@ -65,7 +65,9 @@ The top holds 23,032 cells of its own besides its 16 macros (eight tiles and
 eight SRAMs). With eight tiles of 21,395 cells the chip holds
 8 x 21,395 + 23,032 = 194,192 cells. Both figures come from the synthesis of
 the frozen RTL in the build of commit ``ebd2821``. Layout adds the clock trees
-and repair buffers, and the run records give the routed counts.
+and repair buffers, and the run records give the routed counts. Release 1.1
+adds six cells to each routed tile by its ECO (the contribution flag, three
+gates and two scan buffers) and none to the top.
 
 ==============  ============================================================
 unit            content

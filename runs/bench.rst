@@ -360,3 +360,87 @@ mutants 91 and 99, feeder assertions kept           workload and stale_history f
 With random taps in place of the dedicated ones, the new check fails at the
 first switch (``bench: element 0, delay 4 to 139 at sample 1786 ... no beam
 shows them alone``).
+
+Release 1.1: no contribution before the first matrix load
+---------------------------------------------------------
+
+Release 1.1 changes the rule for a tile after a core reset, so both reference
+models and both benches changed with it. They are part of the release's patch
+(``eco/contribution.patch``) and run in the release 1.1 configurations
+(``ttd_tile_eco``, ``cuanza_ttd_eco``). Tests that relied on a contribution
+right after a reset now load a matrix first, as a controller does, and keep
+what they checked. The power windows of both workload runs are those of
+release 1.0, with every tile contributing.
+
+The tile bench has three new runs.
+
+==============  ==========================================================================  ======
+run             what it checks                                                              covers
+==============  ==========================================================================  ======
+first_load      both words of the samples on each side of the first load after a core      E2
+                reset: the sample whose odd word carries the load adds nothing, the next
+                one adds the loaded matrix's sums; with the windows refilled before the
+                load, with the load two cycles after the reset, and on the refilling word
+reset_status    a ring reset alone keeps a contributing tile contributing; a core reset     E3
+                alone reads ``ready`` 0, swaps on even words or under the busy flag load
+                nothing, the next swap starts the contribution on its sample and ``ready``
+                reads 1
+scan            scan shift with random inputs, then both resets, a load and a swap,
+                contribution from exactly the loaded sample
+==============  ==========================================================================  ======
+
+The chip bench takes a list of tests in one run, since sign-off allows twelve
+runs, and each test starts from its own power-up. The twelfth run holds the
+six new tests.
+
+================  ========================================================================  ======
+test              what it checks                                                            covers
+================  ========================================================================  ======
+first_switch      both words of samples S-4 to S+3 of the first accepted switch after      E2
+                  power-up and after four core resets in traffic, the request on both
+                  phases, and one switch in the lock cycle
+core_reset_alone  a core reset in traffic with the ring kept: the next load reads all      E3
+                  eight ``ready`` bits 0, zero up to S and the contribution from S, and
+                  the load after the switch reads all eight 1
+refused_switch    requests refused before the first load, in a burst, in a paused burst
+                  and after a ring reset leave the chip at zero; an accepted switch then
+                  starts the contribution
+scan_reset        scan shift for 800 ns with random inputs, then both resets, a load
+                  (``ready`` 0), a switch and a load (``ready`` 1)
+flag_fall_load    a request at every cycle from -50 to +50 around the early flag's fall,   E1
+                  one per load with a core reset in it: outside four cycles of the fall
+                  the outcome is fixed, and always the chip contributes whole or not at
+                  all, as the next load's toggles and ``ready`` bits say (49 accepted, 52
+                  refused)
+flag_fall_reset   the same sweep after 101 ring resets: all refused, the chip at zero      E1
+================  ========================================================================  ======
+
+Sign-off's runs on the patched copy: the tile bench passes 12 of 12 items
+and the chip bench 16 of 16; line and branch coverage stay at 100% at both
+levels; mutants are caught 30 of 30 and 19 of 20 at the tile and 30 of 30
+and 18 of 20 at the chip. The chip's survivors are release 1.0's two at
+``rtl/feeder.sv`` line 142. The tile's survivor is new: the core reset term
+of the active matrix's clock-gate enable stuck at 0. Since the change a
+tile adds nothing until a load, and a load overwrites the whole active
+matrix, so the reset value of the active matrix no longer shows at any port.
+We left the RTL as it is and list the survivor here.
+
+Faults put by hand into copies of the changed RTL, each caught:
+
+=======================================================  ==========================================
+fault                                                    caught by
+=======================================================  ==========================================
+flag set one register late (gating one word late)        tile first_load, reset_status, scan
+flag not cleared by the core reset                       tile reset_status, first_load, scan
+flag set by the matrix's clock enable, no reset priority chip first_switch, core_reset_alone
+ready synchronizer fed from the ungated ready            chip first_switch, core_reset_alone
+``||`` for ``&&``, ``ready`` dropped, flag set on any    tile runs (one or more each)
+odd or even-word swap
+=======================================================  ==========================================
+
+What these runs leave out: the E1 sweeps run the ring at 20.064 ns around the
+flag's fall and at 0.05 ns in the middle of each burst, to stay within the
+bench's time budget. The chip's scan test runs with the streams off and the
+phase unlocked, and the tile's with every word odd, because the tile's
+assertion that both words of a sample see one matrix does not exclude
+``scan_en``. Both scan tests run at the mission clock rates, not at 100 MHz.
