@@ -204,7 +204,7 @@ eco-reset-check: $(eco_src)/patched
 # Hand-off views of release 1.1 from the ECO databases and their sign-off runs
 eco-handoff: FORCE
 	$(MAKE) --no-print-directory handoff tile_handoff=$(tile_eco_final) top_handoff=$(top_eco) \
-	  handoff_tile_views=$(tile_eco_views) 'handoff_report=build/signoff/$$(1)_eco/report.json'
+	  handoff_tile_views=$(tile_eco_views) handoff_suffix=_eco
 .PHONY: eco-handoff
 
 

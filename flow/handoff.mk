@@ -13,7 +13,8 @@ handoff_modes = func shift
 tile_handoff = $(tile_final)
 handoff_tile_views = $(tile_routed_views)
 top_handoff = $(top_build)/final/$(top_design)
-handoff_report = build/signoff/$(1)/report.json
+handoff_run = $(1)$(handoff_suffix)
+handoff_report = build/signoff/$(call handoff_run,$(1))/report.json
 tile_handoff_figures = bsum_latency_cycles
 top_handoff_figures = bsum_latency_cycles elem_latency_cycles
 top_supply_layers = M8 M9
@@ -55,9 +56,11 @@ handoff: FORCE
 	rm -rf $(HANDOFF) $(handoff_work) && mkdir -p $(HANDOFF) $(handoff_work)
 
 # Sign-off runs on this build, and the latencies that their benches measured
-	python3 flow/handoff/figures.py --name $(tile_design) --report $(call handoff_report,$(tile_design)) \
+	python3 flow/handoff/figures.py --name $(tile_design) --run $(call handoff_run,$(tile_design)) \
+	  --report $(call handoff_report,$(tile_design)) \
 	  --verdict $(handoff_verdict) --figures $(tile_handoff_figures) --output $(HANDOFF)/latencies.json
-	python3 flow/handoff/figures.py --name $(top_design) --report $(call handoff_report,$(top_design)) \
+	python3 flow/handoff/figures.py --name $(top_design) --run $(call handoff_run,$(top_design)) \
+	  --report $(call handoff_report,$(top_design)) \
 	  --verdict $(handoff_verdict) --figures $(top_handoff_figures) --output $(HANDOFF)/latencies.json
 
 # Abstracts: the tile's as the top was built and signed off with it. The

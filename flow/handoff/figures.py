@@ -12,6 +12,7 @@ def fail(message):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--name", required=True)
+parser.add_argument("--run", help="name of the sign-off run, when not the level's own")
 parser.add_argument("--report", required=True)
 parser.add_argument("--verdict", required=True)
 parser.add_argument("--figures", required=True, nargs="+")
@@ -22,8 +23,9 @@ if not os.path.isfile(args.report):
     fail(f"{args.report} does not exist")
 with open(args.report) as stream:
     report = json.load(stream)
-if report.get("name") != args.name:
-    fail(f"{args.report} is a run of {report.get('name')}, not of {args.name}")
+run = args.run or args.name
+if report.get("name") != run:
+    fail(f"{args.report} is a run of {report.get('name')}, not of {run}")
 if report.get("verdict") != args.verdict:
     fail(f"{args.report} ends {report.get('verdict')}, not {args.verdict}")
 
