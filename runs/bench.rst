@@ -377,7 +377,7 @@ The tile bench has three new runs.
 ==============  ==========================================================================  ======
 run             what it checks                                                              covers
 ==============  ==========================================================================  ======
-first_load      both words of the samples on each side of the first load after a core      E2
+first_load      both words of the samples on each side of the first load after a core       E2
                 reset: the sample whose odd word carries the load adds nothing, the next
                 one adds the loaded matrix's sums; with the windows refilled before the
                 load, with the load two cycles after the reset, and on the refilling word
@@ -396,10 +396,10 @@ six new tests.
 ================  ========================================================================  ======
 test              what it checks                                                            covers
 ================  ========================================================================  ======
-first_switch      both words of samples S-4 to S+3 of the first accepted switch after      E2
+first_switch      both words of samples S-4 to S+3 of the first accepted switch after       E2
                   power-up and after four core resets in traffic, the request on both
                   phases, and one switch in the lock cycle
-core_reset_alone  a core reset in traffic with the ring kept: the next load reads all      E3
+core_reset_alone  a core reset in traffic with the ring kept: the next load reads all       E3
                   eight ``ready`` bits 0, zero up to S and the contribution from S, and
                   the load after the switch reads all eight 1
 refused_switch    requests refused before the first load, in a burst, in a paused burst
@@ -407,12 +407,12 @@ refused_switch    requests refused before the first load, in a burst, in a pause
                   starts the contribution
 scan_reset        scan shift for 800 ns with random inputs, then both resets, a load
                   (``ready`` 0), a switch and a load (``ready`` 1)
-flag_fall_load    a request at every cycle from -50 to +50 around the early flag's fall,   E1
+flag_fall_load    a request at every cycle from -50 to +50 around the early flag's fall,    E1
                   one per load with a core reset in it: outside four cycles of the fall
                   the outcome is fixed, and always the chip contributes whole or not at
                   all, as the next load's toggles and ``ready`` bits say (49 accepted, 52
                   refused)
-flag_fall_reset   the same sweep after 101 ring resets: all refused, the chip at zero      E1
+flag_fall_reset   the same sweep after 101 ring resets: all refused, the chip at zero       E1
 ================  ========================================================================  ======
 
 Sign-off's runs on the patched copy: the tile bench passes 12 of 12 items
@@ -427,16 +427,16 @@ We left the RTL as it is and list the survivor here.
 
 Faults put by hand into copies of the changed RTL, each caught:
 
-=======================================================  ==========================================
-fault                                                    caught by
-=======================================================  ==========================================
-flag set one register late (gating one word late)        tile first_load, reset_status, scan
-flag not cleared by the core reset                       tile reset_status, first_load, scan
-flag set by the matrix's clock enable, no reset priority chip first_switch, core_reset_alone
-ready synchronizer fed from the ungated ready            chip first_switch, core_reset_alone
-``||`` for ``&&``, ``ready`` dropped, flag set on any    tile runs (one or more each)
+=========================================================  ==========================================
+fault                                                      caught by
+=========================================================  ==========================================
+flag set one register late (gating one word late)          tile first_load, reset_status, scan
+flag not cleared by the core reset                         tile reset_status, first_load, scan
+flag set by the matrix's clock enable, no reset priority   chip first_switch, core_reset_alone
+ready synchronizer fed from the ungated ready              chip first_switch, core_reset_alone
+``||`` for ``&&``, ``ready`` dropped, flag set on any      tile runs (one or more each)
 odd or even-word swap
-=======================================================  ==========================================
+=========================================================  ==========================================
 
 What these runs leave out: the E1 sweeps run the ring at 20.064 ns around the
 flag's fall and at 0.05 ns in the middle of each burst, to stay within the

@@ -1,5 +1,123 @@
+Release builds
+==============
+
+Each release is built in one clean rebuild from a fresh clone of the
+repository, with ``build`` an empty link to a folder under ``/var/cache``.
+Release 1.1 is the current one; release 1.0's record follows it unchanged.
+
+Release 1.1: the ECO on release 1.0
+-----------------------------------
+
+Release 1.1 is built from commit ``85c1d88``. Its RTL is release 1.0's with
+the patch ``eco/contribution.patch``, and its layouts are release 1.0's with
+the ECO of ``flow/eco/tile.tcl`` on the tile (``runs/eco.rst``).
+
+Commands::
+
+  git clone <repository> release11 && cd release11
+  ln -s /var/cache/cuanza/release11_build build
+  make signoff THREADS=10
+  git pull && make eco-handoff THREADS=4
+  signoff run signoff/ttd_tile_eco.toml --release -j 4 --out build/release/ttd_tile_eco
+  signoff run signoff/cuanza_ttd_eco.toml --release -j 4 --out build/release/cuanza_ttd_eco
+
+``make signoff`` rebuilt release 1.0's layouts of both levels from the RTL,
+found their netlist, DEF, SPEF and database equal to release 1.0's digests,
+applied the ECO, ran the whole sign-off of ``ttd_tile_eco`` and then of
+``cuanza_ttd_eco``, then our own checks of the ECO layouts, and ended with
+the hand-off of release 1.1. It ran for 4,622 s and passed every sign-off
+and check before its last step, the hand-off, stopped on a name check of our
+own figures script, which compared the run's name ``ttd_tile_eco`` with the
+level's. After that fix (commit ``a1e1200``, which changes only the
+hand-off's scripts) ``make eco-handoff`` ran on the same build in 56 s
+and wrote 21 files with ``manifest.json`` (SHA-256
+``a81ee9bfbd8f74fe13c31130c619929ac5b16c6666f083c0dcb3949f7c0a0066``, commit
+``a1e1200``, clean). Its GDS, netlist, SPEF and timing views of the tile are
+the ECO tile's, and the top's GDS holds it. The two release runs went
+alongside it on the same build, the tile's once its layout was done and the
+top's once the tile had passed. Release 1.0's own sign-off configurations
+were not run again in this build (``SIGNOFF_RELEASE_1_0`` left at 0); their
+record is in the section below.
+
+Verdicts
+~~~~~~~~
+
+From ``make signoff``::
+
+  start: PASS, 4 views of ttd_tile are those of release 1.0
+  start: PASS, 4 views of cuanza_ttd are those of release 1.0
+  eco: matrix.matrix_loaded$_DFFE_PP_ (SDFHx1_ASAP7_75t_R) at 18.036 28.350
+  eco: 13 nets routed anew
+  eco: repair changed nothing
+  SIGNOFF PASS ttd_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cuanza_ttd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  altered start: refused
+  start: PASS, 4 views of cuanza_ttd are those of release 1.0   (eco-top-frozen, on the copies sign-off read)
+  cut corners: 192912 V1 cuts, 0 corners under 30 nm
+  scan shift: 1220 shifts, seed 1, 0 of 5 chains failed
+  scan shift: 8360 shifts, seed 1, 0 of 10 chains failed
+  flat: func SS setup overall                  +14.0 ps  ok   tile_7/cascade.bsum_out_data[77]$_DFF_P_/QN to scan_out[1]
+  flat: func FF hold  overall                   +9.2 ps  ok   tile_4/cascade.bsum_out_data[297]$_DFF_P_/QN to tile_4/window_bank.element[0].fraction[120]$_DFF_P_/SI
+  flat: func SS clk_core insertion  527.8 ps  limit 595  ok
+  flat: func SS clk_core skew        40.9 ps  limit 100  ok
+  tile core reset: pass in 91 ms        (the changed RTL)
+  top ring reset: pass in 9980 ms
+  tile core reset, layout: pass         (the ECO netlists)
+  top ring reset, layout: pass
+  reset check of the layout failed on the planted fault, as it should
+
+In this clone the ``lock`` check compared the project's limits with the
+locked copies and passed at both levels, and the ``record`` check judged the
+figures against ``runs/signoff.csv`` (18 of 18 items at each level).
+
+The release bars::
+
+  ttd_tile_eco    SIGNOFF PASS ttd_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+                  wall 2022 s
+  cuanza_ttd_eco  still running when this record was written
+
+Figures
+~~~~~~~
+
+===================================  ==========================  ==========================
+figure                               ``ttd_tile_eco``            ``cuanza_ttd_eco``
+===================================  ==========================  ==========================
+setup slack, SS (``func``)           +32.1 ps                    +45.3 ps
+hold slack, FF                       +9.3 ps                     +5.7 ps
+frozen: cells added / moved          6 / 0 (13 nets rerouted)    0 added, removed, resized
+cells, synthesis / placed            21,517 / 24,691             23,032 / 31,433
+die area                             7,786.2 um2                 111,122 um2
+power, TT, mission window            16.35 mW                    213.6 mW (tiles by their own run)
+static IR drop, VDD / VSS            0.61% / 0.68% (limit 1%)    1.55% / 1.92% (limit 2%)
+DRC, windows drawn                   0 markers, 36 of 88         0 markers, 226 of 1127
+mutants, all / control               30 of 30, 19 of 20          30 of 30, 18 of 20
+line and branch coverage             100%, 100%                  100%, 100%
+beam-sum latency                     2 cycles                    20 cycles
+element latency less the delay                                   16 cycles
+===================================  ==========================  ==========================
+
+The tile's synthesis count is that of the changed RTL, against which
+equivalence ran; the ECO's own netlist is release 1.0's with six cells more.
+The top's slacks come from the ECO tile's Liberty views and equal release
+1.0's. Flat timing with
+the ECO tile's netlist and our own extraction gives +14.0 ps at SS (release
+1.0: +13.9 ps) and +9.2 ps at FF.
+
+Not checked or open
+~~~~~~~~~~~~~~~~~~~
+
+- The top's frozen table compares netlists only, since sign-off refuses a
+  start equal to the final layout; that the top's DEF, SPEF and database are
+  release 1.0's rests on ``make eco-top-frozen``.
+- DRC ran on sampled windows at both levels, as in release 1.0.
+- The ECO's repair step found nothing to do, so its path that changes cells
+  and routes them again has not run.
+- Release 1.0's weaknesses stand: the top's hold at FF, the VSS drop, the
+  SRAM's empty layout and typical-only model, the views that no run reads,
+  and the scan shift simulation without delays.
+
 Release 1.0: one clean rebuild
-==============================
+------------------------------
 
 Release 1.0 is built from commit ``da30429``. The RTL is the one frozen at
 ``a92837d``; the commits since then changed the benches, the reference models,
@@ -7,7 +125,7 @@ the sign-off configurations, the hand-off target and the documents. Every
 figure below comes from this one rebuild.
 
 Commands
---------
+~~~~~~~~
 
 A fresh clone of the repository, with ``build`` an empty link to a folder
 under ``/var/cache``::
@@ -29,7 +147,7 @@ alongside the top's part of ``make signoff`` on the finished tile, and the
 top's release run and the two DRC draws went side by side after it.
 
 Verdicts
---------
+~~~~~~~~
 
 From ``make signoff``::
 
@@ -67,7 +185,7 @@ The release bars::
                  wall 5261.82 s
 
 Figures
--------
+~~~~~~~
 
 ===================================  ==========================  ==========================
 figure                               ``ttd_tile``                ``cuanza_ttd``
@@ -91,7 +209,7 @@ SRAMs rest on their typical-only model. Flat timing with both levels'
 netlists and our own extraction gives +13.9 ps at SS and +9.2 ps at FF.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote 21 files into ``build/handoff/`` with
 ``manifest.json`` (SHA-256 ``016bf98bf29f35d62887c55477d4502d34d08e9efeaf539c0bfe223610d04276``),
@@ -101,7 +219,7 @@ the tile and 20 and 16 cycles for the top. The views are described in the
 integration notes.
 
 Not checked or open
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - DRC runs on sampled windows at both levels, including the release runs.
   The top's three draws (the default and seeds 2 and 3) cover at most 678

@@ -209,3 +209,23 @@ reached by that run.
      - none short of tracks
      - 0 router markers, sign-off drc passes
      - tile 7,786.2 um2, top 111,122 um2 (outline goals met)
+   * - eco
+     - tile
+     - ``9efa478``
+     - ECO on release 1.0's routed tile, whole sign-off of the release 1.1 tile (PASS)
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.3 ps at FF (sign-off)
+     - none (13 nets routed anew)
+     - 0 router markers, sign-off drc passes
+     - 6 cells added, 0 moved; 3,872.5 um2 of cells
+   * - release (1.1)
+     - both
+     - ``85c1d88``
+     - clean checkout: ``make signoff`` of release 1.1 in one piece, release bars, hand-off views
+     - +45.3 ps (sign-off)
+     - 0
+     - +5.7 ps at FF (sign-off)
+     - none (the ECO's 13 nets)
+     - 0 router markers, sign-off drc passes
+     - tile 7,786.2 um2, top 111,122 um2 (outline goals met)
