@@ -68,13 +68,16 @@ From ``make signoff``::
 
 In this clone the ``lock`` check compared the project's limits with the
 locked copies and passed at both levels, and the ``record`` check judged the
-figures against ``runs/signoff.csv`` (18 of 18 items at each level).
+figures against ``runs/signoff.csv`` (18 of 18 items at the tile, 20 of 20 at
+the top). The top's release run shared the machine with the top's sign-off
+of ``make signoff`` and later with a CI run, so its wall time is long.
 
 The release bars::
 
   ttd_tile_eco    SIGNOFF PASS ttd_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
                   wall 2022 s
-  cuanza_ttd_eco  still running when this record was written
+  cuanza_ttd_eco  SIGNOFF PASS cuanza_ttd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+                  wall 5961 s
 
 Figures
 ~~~~~~~
