@@ -76,7 +76,7 @@ include flow/sim.mk
 include flow/reset.mk
 include flow/scan_sim.mk
 include flow/handoff.mk
-include flow/eco.mk
+include flow/reset_layout.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -100,21 +100,15 @@ ci: $(CI_TARGETS)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Release 1.1: both levels of release 1.0 rebuilt from the RTL to GDS, the
-# ECO on them, the whole sign-off of both ECO levels, the project's own
-# checks of the ECO layouts and the hand-off views from the ECO databases.
-# The ECO tile's run must be in place before the top's, whose levels check
-# reads it, and each step runs on its own so that no two of them rebuild a
-# stage at once. SIGNOFF_RELEASE_1_0=1 also signs off release 1.0's
-# configurations and repeats its own checks, after the rest.
-SIGNOFF_CHECKS = top-check-routed top-flat tile-scan-sim top-scan-sim tile-cut-check reset-check
-SIGNOFF_RELEASE_1_0 ?= 0
+# Both levels from the RTL to GDS, the whole sign-off of each, the
+# project's own checks of the routed layouts, and the hand-off views. The
+# tile's run must be in place before the top's, whose levels check reads it,
+# and each step runs on its own so that no two of them rebuild a stage at once.
+SIGNOFF_CHECKS = top-check-routed top-flat tile-scan-sim top-scan-sim tile-cut-check reset-check \
+  reset-layout reset-layout-fault
 signoff:
-	$(MAKE) tile-eco-signoff
-	$(MAKE) top-eco-signoff
-	$(foreach check,$(ECO_CHECKS),$(MAKE) $(check) &&) true
-	$(MAKE) eco-handoff
-	if [ "$(SIGNOFF_RELEASE_1_0)" = 1 ]; then \
-	  $(MAKE) tile-signoff && $(MAKE) top-signoff && $(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true; \
-	fi
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true
+	$(MAKE) handoff
 .PHONY: signoff

@@ -17,7 +17,8 @@
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=switch_sweep",
                          "+test=switch_reset", "+test=stale_history", "+test=ring_readback", "+test=delay_jumps",
-                         "+test=delay_limits", "+test=stream_phase", "+test=saturation"]},
+                         "+test=delay_limits", "+test=stream_phase", "+test=saturation",
+                         "+test=first_switch,core_reset_alone,refused_switch,scan_reset,flag_fall_reset,flag_fall_load"]},
   "spec": "doc/spec.rst",
   "model": "model/chip_reference_pkg.sv",
   "macros": ["fakeram_256x64", "ttd_tile"],

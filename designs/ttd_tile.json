@@ -13,7 +13,8 @@
             "files": ["model/reference_pkg.sv", "model/tile_reference_pkg.sv", "tb/ttd_tile_tb.sv"],
             "inc": [], "data": [], "seconds": 20, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=swap_busy", "+test=resets",
-                         "+test=ring_readback", "+test=limits"]},
+                         "+test=ring_readback", "+test=limits", "+test=first_load",
+                         "+test=reset_status", "+test=scan"]},
   "spec": "doc/interface.rst",
   "model": "model/tile_reference_pkg.sv",
   "macros": [],

@@ -190,9 +190,11 @@ Release 1.1 adds the contribution flag of each tile: from a core reset until
 the tile's first matrix load after it, the tile adds nothing to the beams
 (interface specification, sections Contribution, Beam switch and Resets). The
 plan of the change was reviewed in the same way before it was built. Rows E1
-to E4 are the faults found. The tests named run in sign-off's bench check of
-the release 1.1 configurations (``ttd_tile_eco``, ``cuanza_ttd_eco``); the
-runs are steps of ``make signoff``.
+to E4 are the faults found. The tests named ran in sign-off's bench check of
+the release 1.1 configurations (``ttd_tile_eco``, ``cuanza_ttd_eco``, at
+commit ``85c1d88``). Since the release 1.1 change was folded into the
+source, they run in the bench check of ``ttd_tile`` and ``cuanza_ttd``; the
+ECO's own runs (E4) belong to release 1.1's build.
 
 .. list-table::
    :header-rows: 1

@@ -223,13 +223,12 @@ beam-sum latency of one tile               2       tile bench, every run, releas
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views of release 1.1 into ``build/handoff/``,
-at the end of ``make signoff``, once both release 1.1 configurations have
-passed. Every view comes from the ECO databases of that build: the ECO tile's
-layout, netlist, parasitics and timing views, and the top's of release 1.0,
-whose GDS holds the ECO tile. The target reads each level's sign-off report
-(``build/signoff/NAME_eco/report.json``) and stops unless the run passed.
-``make handoff`` writes release 1.0's views in the same way. A
+``make handoff`` writes the views into ``build/handoff/``, at the end of
+``make signoff``, once both level configurations have passed. Every view
+comes from the final databases of that build. The target reads each level's
+sign-off report (``build/signoff/NAME/report.json``) and stops unless the run
+passed. Release 1.1's views were written from its ECO databases by ``make
+eco-handoff`` at commit ``a1e1200``. A
 missing input or a failed step stops it as well, and nothing is rebuilt on
 the way.
 

@@ -69,7 +69,7 @@ package chip_reference_pkg;
   // takes sample m + 2 for beam sample m
   localparam int Y_LAG = 7;
 
-  // A tile's ready status rises once its window holds W + 2 samples since the lock
+  // Cycles from the lock until every tile's windows hold W + 2 samples since it
   localparam int READY_RISE_CYCLES = 2 * READY_SAMPLE + 2 * TILES + 16;
 
   class chip_reference;
@@ -85,6 +85,7 @@ package chip_reference_pkg;
     longint last_reset_cycle = -1000000;
     bit locked = 0;
     longint lock_cycle = 0;
+    real lock_time = 0.0;
     bit switch_previous = 0;
 
     // Element samples, feeder outputs and taps, by sample number
@@ -98,13 +99,15 @@ package chip_reference_pkg;
     longint blank_end[ELEMENTS];
     delay_change_t delay_changes[$];
 
-    // Active tap indices
+    // Active tap indices, and whether the tiles have loaded them since the core reset
     int tap_active[TILES][TILE_ELEMENTS][BEAMS];
     matrix_change_t matrix_changes[$];
+    bit matrix_loaded = 0;
 
     // Beam switch requests and the decisions taken
     request_t requests[$];
     longint last_accept = -1000000;
+    bit accepted_since_reset = 0;
     bit seen_new[int];
     int pending_event = -1;
     bit pending_event_value = 0;
@@ -142,6 +145,7 @@ package chip_reference_pkg;
     bit loaded = 0;
     bit late = 1;
     bit early = 1;
+    real early_fall = -1.0;
     bit ready = 0;
     change_t ready_changes[$];
     int next_event = 1;
@@ -240,6 +244,7 @@ package chip_reference_pkg;
       matrix_changes.delete();
       foreach (tap_active[k, i, b])
         tap_active[k][i][b] = 0;
+      matrix_loaded = 0;
     endfunction
 
     function void core_reset(longint c, real t);
@@ -257,6 +262,7 @@ package chip_reference_pkg;
       end
       requests.delete();
       last_accept = -1000000;
+      accepted_since_reset = 0;
 
       for (int s = 1; s < STATUS_COUNT; s++) begin
         toggle_value[s] = 0;
@@ -284,8 +290,7 @@ package chip_reference_pkg;
       if (core_accepting && !locked && (elem_valid || bsum_valid)) begin
         locked = 1;
         lock_cycle = c;
-        for (int k = 0; k < TILES; k++)
-          status_change(ready_status(k), t, t + READY_RISE_CYCLES * core_period, 1);
+        lock_time = t;
       end
 
       word.cycle = c;
@@ -317,7 +322,7 @@ package chip_reference_pkg;
       // Requests
       request = beam_switch && !switch_previous;
       switch_previous = beam_switch;
-      if (request && core_accepting)
+      if (request && core_accepting && powered)
         add_request(c, t, word.locked);
 
       if (word.locked && !word.odd && word.sample >= Y_LAG)
@@ -462,6 +467,16 @@ package chip_reference_pkg;
       for (int k = 0; k < TILES; k++)
         toggle_status(swap_status(k), r.t, t_end);
 
+      // The first load since the core reset lets the tiles contribute once their windows are full
+      if (!accepted_since_reset) begin
+        real t_ready = lock_time + READY_RISE_CYCLES * core_period;
+        accepted_since_reset = 1;
+        if (t_ready < t_end)
+          t_ready = t_end;
+        for (int k = 0; k < TILES; k++)
+          status_change(ready_status(k), r.t, t_ready, 1);
+      end
+
       // First beam sample whose even word is at bsum_in at or after c_s + 12
       first_sample = (r.cycle + SWITCH_LEAD - lock_cycle + 1) / 2;
       begin
@@ -498,11 +513,14 @@ package chip_reference_pkg;
             for (int b = 0; b < BEAMS; b++)
               tap_active[k][i][b] = matrix_tap(matrix_changes[0].matrices[k], i, b);
         void'(matrix_changes.pop_front());
+        matrix_loaded = 1;
       end
       for (int s = 0; s < SLOTS; s++) begin
         sum_i[s] = 0;
         sum_q[s] = 0;
       end
+      if (!matrix_loaded)
+        return;
       for (int k = 0; k < TILES; k++) begin
         longint newest = m + k - 5;
         if (newest < READY_SAMPLE)
@@ -691,6 +709,7 @@ package chip_reference_pkg;
       bit acting;
       bit en_now;
       bit late_before = late;
+      bit early_before = early;
       bit part_before = shift_count != 0;
       bit late_samples = en_history[1] || en_history[2] || en_history[3];
       bit early_samples = 0;
@@ -752,6 +771,8 @@ package chip_reference_pkg;
 
       if ((!early && loaded) != ready)
         record_ready(t, !early && loaded);
+      if (!early && early_before)
+        early_fall = t;
     endfunction
 
     // Expected ring_out in the cycle after the last ring_step: 0, 1, or 2 when unknown
@@ -761,6 +782,31 @@ package chip_reference_pkg;
       if (out_tag == 0)
         return out_value;
       return status_at(captures[out_tag - 1].status, captures[out_tag - 1].t);
+    endfunction
+
+    // Status whose capture ring_out shows now, or -1
+    function int ring_out_status();
+      if (!ring_powered || !out_known || out_tag == 0)
+        return -1;
+      return captures[out_tag - 1].status;
+    endfunction
+
+    // Scan shift leaves every state undefined until both resets have acted.
+    // The bench calls this as scan_en rises and again as it falls, since the
+    // ring shifts on every edge in between.
+    function void scan_shift();
+      powered = 0;
+      ring_powered = 0;
+      foreach (words[n])
+        words[n].known = 0;
+      foreach (ring_known[q]) begin
+        ring_known[q] = 0;
+        ring_tag[q] = 0;
+        ring_reset_capture[q] = 0;
+      end
+      foreach (capture_state[s])
+        capture_state[s] = 2;
+      out_known = 0;
     endfunction
 
     // The active contents, as the bench reads them for its own planning

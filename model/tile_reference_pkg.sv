@@ -45,7 +45,8 @@ package tile_reference_pkg;
     longint window_sample[WINDOW_DEPTH];
     int tap_active[TILE_ELEMENTS][BEAMS];
     bit swap_toggle = 0;
-    bit ready = 0;
+    bit windows_ready = 0;
+    bit matrix_loaded = 0;
     longint swap_loads = 0;
     tile_word_t words[$];
     real load_times[$];
@@ -121,7 +122,8 @@ package tile_reference_pkg;
       foreach (tap_active[i, b])
         tap_active[i][b] = 0;
       swap_toggle = 0;
-      ready = 0;
+      windows_ready = 0;
+      matrix_loaded = 0;
       status_change(TILE_STATUS_READY, t - core_period, t + 2 * core_period, 0);
       status_change(TILE_STATUS_SWAP, t - core_period, t + 2 * core_period, 0);
     endfunction
@@ -162,11 +164,16 @@ package tile_reference_pkg;
       return tap_value(y[0], y[1], y[2], y[3], j % 4);
     endfunction
 
+    // The ready status: windows refilled and a matrix loaded since the core reset
+    function bit contributes();
+      return windows_ready && matrix_loaded;
+    endfunction
+
     function void partial(bit odd, output int sum_i[SLOTS], output int sum_q[SLOTS]);
       for (int s = 0; s < SLOTS; s++) begin
         sum_i[s] = 0;
         sum_q[s] = 0;
-        if (window_sample[0] < READY_SAMPLE)
+        if (!contributes())
           continue;
         for (int i = 0; i < TILE_ELEMENTS; i++) begin
           int j = tap_active[i][s + 8 * odd];
@@ -233,15 +240,14 @@ package tile_reference_pkg;
 
       // Window and matrix load at the end of an odd word, with or without a new sample
       if (odd) begin
+        bit contributed = contributes();
         while (newest + 1 < feed_count && feed_cycle[(newest + 1) % FEED_HISTORY] <= c - FEED_LEAD)
           newest++;
         for (int d = WINDOW_DEPTH - 1; d > 0; d--)
           window_sample[d] = window_sample[d - 1];
         window_sample[0] = newest;
-        if (!ready && window_sample[0] >= READY_SAMPLE) begin
-          ready = 1;
-          status_change(TILE_STATUS_READY, t - 2 * core_period, t + 2 * core_period, 1);
-        end
+        if (window_sample[0] >= READY_SAMPLE)
+          windows_ready = 1;
         if (swap) begin
           load_times.push_back(t);
           if (load_times.size() > 4)
@@ -254,10 +260,13 @@ package tile_reference_pkg;
               for (int b = 0; b < BEAMS; b++)
                 tap_active[i][b] = int'(shadow[2 + matrix_offset(i, b, 0) +: TAP_BITS]);
             swap_toggle = !swap_toggle;
+            matrix_loaded = 1;
             swap_loads++;
             status_change(TILE_STATUS_SWAP, t - 2 * core_period, t + 2 * core_period, swap_toggle);
           end
         end
+        if (contributes() && !contributed)
+          status_change(TILE_STATUS_READY, t - 2 * core_period, t + 2 * core_period, 1);
       end
     endfunction
 
@@ -398,6 +407,24 @@ package tile_reference_pkg;
     // Whether ring_out shows a status position as a ring reset cleared it
     function bit ring_out_cleared();
       return seg_cleared[SEGMENT_BITS - 1];
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Scan shift
+
+    // Scan shift leaves every state undefined until both resets have acted
+    function void scan_shift();
+      powered = 0;
+      ring_powered = 0;
+      foreach (words[n])
+        words[n].known = 0;
+      foreach (seg_known[q]) begin
+        seg_known[q] = 0;
+        seg_tag[q] = 0;
+        seg_cleared[q] = 0;
+      end
+      foreach (capture_state[s])
+        capture_state[s] = 2;
     endfunction
 
     function bit [SEGMENT_BITS-1:0] shadow_vector();

@@ -5,6 +5,8 @@
 // a paused burst keeps the bits that sit there. The active
 // matrix copies the shadow at the end of an odd word with swap set, only while
 // our synchronizer of the late busy flag is low, so the shadow is then still.
+// The tile contributes once its windows are ready and it has loaded a matrix
+// since the core reset; that flag is also its ready status.
 
 module tile_matrix
   import ttd_pkg::*;
@@ -17,6 +19,7 @@ module tile_matrix
   input  logic odd,
   input  logic swap,
   input  logic ready,
+  output logic contributes,
   input  logic ring_en,
   input  logic ring_busy,
   input  logic ring_in,
@@ -30,6 +33,7 @@ module tile_matrix
   logic ready_synced;
   logic toggle_synced;
   logic matrix_load;
+  logic matrix_loaded;
   logic swap_toggle;
   logic [1:0] status;
   logic [SEGMENT_LENGTH-1:2] shadow;
@@ -43,7 +47,7 @@ module tile_matrix
 
   sync_cell ready_sync (
     .clk (ring_clk),
-    .d   (ready),
+    .d   (contributes),
     .q   (ready_synced)
   );
 
@@ -103,5 +107,18 @@ module tile_matrix
       swap_toggle <= !swap_toggle;
     end
   end
+
+  // Contribution flag
+  // It rises at the load's own edge, so the first word that uses the new
+  // matrix is also the first word that the partial sums let through.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      matrix_loaded <= 1'b0;
+    end else if (matrix_load) begin
+      matrix_loaded <= 1'b1;
+    end
+  end
+
+  assign contributes = ready && matrix_loaded;
 
 endmodule

@@ -52,6 +52,7 @@ module ttd_tile
   logic result_is_i;
   logic result_is_q;
   logic ready;
+  logic contributes;
   logic [ELEMENTS-1:0][3:0][2*SAMPLE_WIDTH-1:0] history;
   logic [ELEMENTS-1:0][2*SAMPLE_WIDTH-1:0] whole_taps;
   logic [ELEMENTS-1:0][PHASES-1:1][2*TAP_WIDTH-1:0] fraction_taps;
@@ -111,6 +112,7 @@ module ttd_tile
     .odd          (bsum_in_odd),
     .swap         (bsum_in_swap),
     .ready        (ready),
+    .contributes  (contributes),
     .ring_en      (ring_en),
     .ring_busy    (ring_busy),
     .ring_in      (ring_in),
@@ -128,7 +130,7 @@ module ttd_tile
   tile_cascade cascade (
     .clk            (clk_core),
     .reset_n        (reset_n),
-    .ready          (ready),
+    .ready          (contributes),
     .bsum_in_valid  (bsum_in_valid),
     .bsum_in_odd    (bsum_in_odd),
     .bsum_in_swap   (bsum_in_swap),
@@ -155,8 +157,10 @@ module ttd_tile
   // Each starts after the first reset of its domain that holds for
   // ARMING_CYCLES samples. From a random start the top's reset tree brings up
   // to six samples of old state to reset_n, and a low among them would start
-  // the checks while the tile's inputs are still unknown. Only the assertions
-  // read these registers, so synthesis drops them.
+  // the checks while the tile's inputs are still unknown. Scan shift leaves
+  // the tile's inputs undefined until the next reset, so scan_en stops the
+  // checks until then. Only the assertions read these registers, so
+  // synthesis drops them.
   localparam int ARMING_CYCLES = 7;
 
   logic [ARMING_CYCLES-1:0] core_reset_history = '1;
@@ -166,14 +170,18 @@ module ttd_tile
 
   always_ff @(posedge clk_core) begin
     core_reset_history <= {core_reset_history[ARMING_CYCLES-2:0], reset_n};
-    if (core_reset_history == '0) begin
+    if (scan_en) begin
+      core_checks_on <= 1'b0;
+    end else if (core_reset_history == '0) begin
       core_checks_on <= 1'b1;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     ring_reset_history <= {ring_reset_history[ARMING_CYCLES-2:0], ring_reset_n};
-    if (ring_reset_history == '0) begin
+    if (scan_en) begin
+      ring_checks_on <= 1'b0;
+    end else if (ring_reset_history == '0) begin
       ring_checks_on <= 1'b1;
     end
   end

@@ -101,11 +101,31 @@ from = ["ring_busy"]
 to = ["matrix.status"]
 reason = "ring_busy comes from the top's flag register on ring_clk and is timed on ring_clk, the clock of the status positions; it is asynchronous only to clk_core"
 
-# Status bits from clk_core into the ring's read-only positions
+# Status bits from clk_core into the ring's read-only positions. The ready
+# status is control.ready gated by the contribution flag. Both registers are
+# on clk_core, rise at edges of their own and fall together at the core
+# reset, so the gate's output changes once per event without a glitch.
 [[crossing]]
 scheme = "synchroniser"
-from = ["control.ready", "matrix.swap_toggle"]
-reason = "ready and the swap toggle reach the status positions on ring_clk through synchronizers of two stages"
+from = ["control.ready"]
+gated_by = ["matrix.matrix_loaded"]
+reason = "the ready status (windows refilled and a matrix loaded) reaches its status position on ring_clk through a synchronizer of two stages; the contribution flag gates it on clk_core"
+
+# The flag itself reaches the same first stage through that gate. It rises
+# once, at the first matrix load after a core reset, and falls only at the
+# core reset, at the same edge as control.ready, so the gate's output makes
+# one clean change per event. The ready status bit is checked in the bench
+# after core resets, loads and ring resets.
+[[crossing]]
+scheme = "other"
+from = ["matrix.matrix_loaded"]
+to = ["matrix.ready_sync.stage[0]"]
+reason = "the contribution flag gates the ready status into its two-stage synchronizer on ring_clk; it changes at most once between core resets and only in the same direction as the status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["matrix.swap_toggle"]
+reason = "the swap toggle reaches its status position on ring_clk through a synchronizer of two stages"
 
 # The active matrix copies the shadow only while the synchronized busy flag is
 # low. The flag comes from the top through a port, so the structural check

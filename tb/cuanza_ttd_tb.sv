@@ -22,6 +22,10 @@ module cuanza_ttd_tb;
   localparam int ELEM_LATENCY_LIMIT = 24;
   localparam real POWER_WINDOW_NS = 12000.0;
 
+  // Requests around the fall of the early flag, and the ring period inside those loads
+  localparam int FLAG_OFFSET = 50;
+  localparam real FLAG_FAST_RING_PERIOD = 0.05;
+
   // Cycles without stream words after a core reset ends, except where a run
   // locks on purpose in the first accepted cycle
   localparam int LOCK_GAP = 2 * TILES;
@@ -250,6 +254,8 @@ module cuanza_ttd_tb;
     ring_entry_t entries[$];
     int pause_at[$];
     int pause_length = 0;
+    int lead_slow_bits = SLOW_BITS;
+    int tail_slow_bits = SLOW_BITS;
     real period = RING_PERIOD;
     real fast_period = FAST_RING_PERIOD;
 
@@ -273,7 +279,7 @@ module cuanza_ttd_tb;
           if (pause_at[p] == n)
             idle(pause_length);
         entry.reset = 0;
-        entry.fast = n >= first + SLOW_BITS && n < first + count - SLOW_BITS;
+        entry.fast = n >= first + lead_slow_bits && n < first + count - tail_slow_bits;
         entry.en = 1;
         entry.data = vector[RING_BITS - 1 - n];
         entries.push_back(entry);
@@ -347,6 +353,7 @@ module cuanza_ttd_tb;
   // ----------------------------------------------------------------------
   // Run state
 
+  string run_name = "workload";
   string test_name = "workload";
   real core_period = 1.0;
   real ring_half = RING_PERIOD / 2;
@@ -378,6 +385,15 @@ module cuanza_ttd_tb;
   bit [319:0] input_history[HISTORY];
   bit [319:0] output_history[HISTORY];
   bit output_valid_history[HISTORY];
+  bit judged_history[HISTORY];
+
+  // Output cycles in which bsum_out must equal bsum_in of 20 cycles before
+  longint zero_from = 0;
+  longint zero_until = 0;
+
+  // Status bits as the last loads shifted them out, by status number
+  logic readback[STATUS_COUNT];
+  bit readback_seen[STATUS_COUNT];
 
   // What the run has checked
   longint words_checked = 0;
@@ -385,6 +401,7 @@ module cuanza_ttd_tb;
   longint ring_bits_checked = 0;
   longint reset_captures_checked = 0;
   longint loaded_cleared_checked = 0;
+  longint zero_words_checked = 0;
   int decisions_checked = 0;
   int min_ring_bits = RING_BITS;
 
@@ -430,6 +447,7 @@ module cuanza_ttd_tb;
     bit first_data_known;
     bit [319:0] first_data;
     longint first_input;
+    bit judged = 0;
 
     foreach (branches[n]) begin
       bit valid_known;
@@ -445,11 +463,21 @@ module cuanza_ttd_tb;
         first_data = data;
         first_input = input_cycle;
       end
-      if ((!valid_known || observed_valid === valid) && (!data_known || observed_data === data))
+      if ((!valid_known || observed_valid === valid) && (!data_known || observed_data === data)) begin
         kept.push_back(branches[n]);
+        judged |= valid_known && data_known;
+      end
     end
     output_history[core_cycle % HISTORY] = observed_data;
     output_valid_history[core_cycle % HISTORY] = observed_valid === 1'b1;
+    judged_history[core_cycle % HISTORY] = judged;
+
+    if (core_cycle >= zero_from && core_cycle < zero_until && first_data_known) begin
+      zero_words_checked++;
+      if (observed_data !== input_history[first_input % HISTORY])
+        fail($sformatf("cycle %0d (input cycle %0d): the chip contributes where it must not, data%s input%s",
+                       core_cycle, first_input, slot_text(observed_data), slot_text(input_history[first_input % HISTORY])));
+    end
 
     if (kept.size() == 0) begin
       fail($sformatf("cycle %0d (input cycle %0d): bsum_out_valid %b expected %b%s, data%s expected%s",
@@ -536,6 +564,7 @@ module cuanza_ttd_tb;
     bsum_in_valid = drive_bsum_valid;
     bsum_in_data = drive_bsum_data;
     beam_switch = drive_switch;
+    scan_in = scan_en ? 10'($urandom) : '0;
     input_history[core_cycle % HISTORY] = drive_bsum_data;
 
     foreach (branches[n])
@@ -573,11 +602,20 @@ module cuanza_ttd_tb;
         kept.push_back(branches[n]);
     end
     if (kept.size() == 0) begin
+      string detail = "";
+      if (branches[0].ring_out_status() >= 0)
+        detail = {" for ", status_name(branches[0].ring_out_status())};
+      if (first_capture != 0)
+        detail = {detail, " (status taken just after a ring reset)"};
       fail($sformatf("ring cycle %0d (%0.3f ns): ring_out %b expected %0d%s", ring_cycle, $realtime, observed,
-                     first_expected, first_capture != 0 ? " (status taken just after a ring reset)" : ""));
+                     first_expected, detail));
       kept.push_back(branches[0]);
     end
     branches = kept;
+    if (branches[0].ring_out_status() >= 0) begin
+      readback[branches[0].ring_out_status()] = observed;
+      readback_seen[branches[0].ring_out_status()] = 1;
+    end
     if (first_expected != 2) begin
       ring_bits_checked++;
       if (first_capture != 0)
@@ -701,13 +739,35 @@ module cuanza_ttd_tb;
     core_wait(settle);
   endtask
 
-  // Both resets from time zero; the ring leaves reset first
+  // Both resets, from time zero or for the next test of a run; the ring leaves reset first
   task automatic power_up();
+    longint reset_end = 24;
+    if (core_cycle > 0) begin
+      step($sformatf("both resets for %s", test_name));
+      elem_enable = 0;
+      bsum_enable = 0;
+      elem_kind = ELEM_RANDOM;
+      bsum_kind = BSUM_RANDOM;
+      elem_gap_percent = 0;
+      bsum_gap_percent = 0;
+      switch_high.delete();
+      elem_valid_plan.delete();
+      elem_data_plan.delete();
+      bsum_valid_plan.delete();
+      zero_until = 0;
+      @(ring_done);
+      ring.entries.delete();
+      ring.pause_at.delete();
+      ring.lead_slow_bits = SLOW_BITS;
+      ring.tail_slow_bits = SLOW_BITS;
+      rst_plan[core_cycle + 1] = 0;
+      reset_end = core_cycle + 24;
+    end
     ring.hold(8, 1, 0);
     ring.idle(4);
-    rst_plan[24] = 1;
+    rst_plan[reset_end] = 1;
     ring_wait(16);
-    core_wait_until(24 + RESET_DELAY + LOCK_GAP);
+    core_wait_until(reset_end + RESET_DELAY + LOCK_GAP);
   endtask
 
   task automatic start_traffic();
@@ -1010,7 +1070,7 @@ module cuanza_ttd_tb;
       longint fall_request;
       longint c;
 
-      // Defaults active, so that an accepted request shows in the data
+      // No contribution after a core reset, so that an accepted request shows in the data
       core_reset_and_settle();
       stimulus.draw(D_MIN + 1, 40);
 
@@ -1413,6 +1473,405 @@ module cuanza_ttd_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Contribution from the first matrix load after a core reset
+
+  // Beam sample of a switch requested in cycle c
+  function automatic longint switch_sample(longint c);
+    return (c + SWITCH_LEAD - branches[0].lock_cycle + 1) / 2;
+  endfunction
+
+  // Cycle in which a word of beam sample m leaves at bsum_out
+  function automatic longint output_cycle(longint m, int odd);
+    return branches[0].lock_cycle + 2 * m + odd + BSUM_LATENCY;
+  endfunction
+
+  // bsum_out equals its input from output cycle c on, until the run sets zero_until again
+  function automatic void watch_zero(longint c);
+    zero_from = c;
+    zero_until = longint'(1) << 62;
+  endfunction
+
+  // Both words of beam samples first to last, each judged against the
+  // model, pass unchanged before sample start and with a contribution from it on
+  task automatic check_contribution(longint first, longint last, longint start, string what);
+    int added = 0;
+    core_wait_until(output_cycle(last, 1));
+    for (longint m = first; m <= last; m++)
+      for (int odd = 0; odd < 2; odd++) begin
+        longint c = output_cycle(m, odd);
+        bit unchanged = output_history[c % HISTORY] == input_history[(c - BSUM_LATENCY) % HISTORY];
+        string word = $sformatf("sample %0d, beams %0d-%0d", m, 8 * odd, 8 * odd + 7);
+        if (!judged_history[c % HISTORY])
+          fail($sformatf("bench: %s: the word of %s was not judged", what, word));
+        else if (unchanged != (m < start))
+          fail($sformatf("%s: %s passes %s a contribution, switch sample %0d", what, word,
+                         unchanged ? "without" : "with", start));
+        added += !unchanged;
+      end
+    step($sformatf("%s: samples %0d to %0d, %0d of %0d words with a contribution", what, first, last, added,
+                   2 * (last - first + 1)));
+  endtask
+
+  function automatic string status_name(int status);
+    case (status)
+      STATUS_ACCEPTED: return "accepted_toggle";
+      STATUS_REFUSED: return "refused_toggle";
+      STATUS_PHASE_ERROR: return "phase_error_toggle";
+    endcase
+    if (status % 2 == 0)
+      return $sformatf("tile %0d ready", tile_of_ring_order((status - 4) / 2));
+    return $sformatf("tile %0d swap_toggle", tile_of_ring_order((status - 4) / 2));
+  endfunction
+
+  function automatic void clear_readback();
+    foreach (readback_seen[s])
+      readback_seen[s] = 0;
+  endfunction
+
+  function automatic void check_readback(int status, logic expected, string what);
+    if (!readback_seen[status])
+      fail($sformatf("bench: %s: %s not read back", what, status_name(status)));
+    else if (readback[status] !== expected)
+      fail($sformatf("%s: %s read back as %b, expected %b", what, status_name(status), readback[status], expected));
+  endfunction
+
+  function automatic void check_ready_readback(logic expected, string what);
+    for (int k = 0; k < TILES; k++)
+      check_readback(chip_reference::ready_status(k), expected, what);
+  endfunction
+
+  // A switch well away from ring activity, whose sample S must start the contribution
+  task automatic first_switch(string what);
+    longint c = core_cycle + 2;
+    longint first;
+    request_at(c);
+    expect_decision(c, ACCEPT, what);
+    first = switch_sample(c);
+    zero_until = output_cycle(first, 0);
+    check_contribution(first - 4, first + 3, first, what);
+  endtask
+
+  // Both halves of the beam samples around S of the first accepted switch,
+  // after power-up and after core resets in mid-traffic, with the request on
+  // either phase of the sample
+  task automatic test_first_switch();
+    longint first_accepted;
+
+    power_up();
+    start_traffic();
+    watch_zero(core_cycle);
+    stimulus.draw_distinct();
+    load_config();
+    first_switch("first switch after power-up");
+    core_wait(200);
+
+    for (int n = 0; n < 4; n++) begin
+      step($sformatf("core reset in mid-traffic, switch %0d cycles after the lock", 150 + n));
+      first_accepted = core_reset_at(core_cycle + 2, 2 + n % 2);
+      core_wait_until(first_accepted);
+      watch_zero(first_accepted + BSUM_LATENCY);
+      core_wait(148 + n);
+      first_switch("first switch after a core reset");
+      core_wait(200);
+    end
+
+    // The windows still hold taps from before the reset here, so the tiles
+    // start one sample apart from S on, which the model judges word by word
+    step("core reset in mid-traffic, switch in the lock cycle");
+    first_accepted = core_reset_at(core_cycle + 2, 3);
+    request_at(first_accepted);
+    core_wait_until(first_accepted);
+    watch_zero(first_accepted + BSUM_LATENCY);
+    expect_decision(first_accepted, ACCEPT, "switch in the lock cycle");
+    zero_until = output_cycle(switch_sample(first_accepted), 0);
+    core_wait(300);
+
+    step("second switch, new contents");
+    stimulus.draw_distinct();
+    load_config();
+    switch_and_settle(300);
+  endtask
+
+  // A core reset alone in mid-traffic, read back as eight tiles not ready,
+  // and the contribution from the next switch on
+  task automatic test_core_reset_alone();
+    longint first_accepted;
+
+    power_up();
+    start_traffic();
+    stimulus.draw_distinct();
+    load_config();
+    switch_and_settle(300);
+
+    step("core reset alone in mid-traffic");
+    first_accepted = core_reset_at(core_cycle + 2, 3);
+    core_wait_until(first_accepted);
+    watch_zero(first_accepted + BSUM_LATENCY);
+    core_wait(200);
+
+    step("load after the core reset");
+    clear_readback();
+    stimulus.draw_distinct();
+    load_config();
+    check_ready_readback(0, "load after a core reset alone");
+    first_switch("first switch after a core reset alone");
+    core_wait(300);
+
+    step("load after the switch");
+    clear_readback();
+    stimulus.draw_distinct();
+    load_config();
+    check_ready_readback(1, "load after the first switch");
+    check_readback(STATUS_ACCEPTED, 1, "load after the first switch");
+    switch_and_settle(300);
+  endtask
+
+  // Refused switches leave the chip without a contribution: before the first
+  // load, during a burst, in a paused burst and after a ring reset
+  task automatic test_refused_switch();
+    ring_vector_t vector;
+    longint first_accepted;
+
+    power_up();
+    start_traffic();
+    watch_zero(core_cycle);
+    switch_and_settle(200, REFUSE, "switch before the first load");
+
+    step("switch during a burst");
+    stimulus.draw_distinct();
+    vector = stimulus.image();
+    ring.burst(vector, 0, RING_BITS / 2);
+    while (ring.entries.size() > 2 * SLOW_BITS)
+      @(ring_done);
+    switch_and_settle(0, REFUSE, "switch during the first load");
+
+    step("switch in a paused burst");
+    ring.idle(20);
+    ring.burst(vector, RING_BITS / 2, RING_BITS - RING_BITS / 2);
+    while (ring.entries.size() > RING_BITS - RING_BITS / 2 + 10)
+      @(ring_done);
+    switch_and_settle(0, REFUSE, "switch during a pause of the first load");
+    wait_ring_idle();
+    core_wait(100);
+    first_switch("switch after the refused ones");
+    core_wait(200);
+
+    step("core reset, switches during a burst and after a ring reset");
+    first_accepted = core_reset_at(core_cycle + 2, 3);
+    core_wait_until(first_accepted);
+    watch_zero(first_accepted + BSUM_LATENCY);
+    core_wait(100);
+    stimulus.draw_distinct();
+    ring.burst(stimulus.image());
+    while (ring.entries.size() > RING_BITS / 2)
+      @(ring_done);
+    switch_and_settle(0, REFUSE, "switch during a load after a core reset");
+    wait_ring_idle();
+    ring.hold(3, 1, 0);
+    ring.idle(RESET_DELAY + 4);
+    wait_ring_idle();
+    switch_and_settle(200, REFUSE, "switch after a ring reset, after a core reset");
+
+    step("load after the refused switches");
+    clear_readback();
+    stimulus.draw_distinct();
+    load_config();
+    check_ready_readback(0, "load after refused switches");
+    check_readback(STATUS_ACCEPTED, 0, "load after refused switches");
+    first_switch("switch after the refused ones");
+    core_wait(200);
+  endtask
+
+  // Scan shift after the chip contributed: random scan inputs, requests and
+  // ring traffic with both clocks running, then both resets. Only the clock
+  // gates see scan_en, so every gated register takes new values meanwhile.
+  task automatic test_scan_reset();
+    longint first_accepted;
+
+    power_up();
+    start_traffic();
+    stimulus.draw_distinct();
+    load_config();
+    switch_and_settle(300);
+
+    // The tiles assert that both words of a sample see one matrix, which the
+    // open gates break. Words stay odd until the lock, so the streams stop
+    // and a core reset unlocks the phase before scan_en rises.
+    step("core reset, streams off, scan shift");
+    elem_enable = 0;
+    bsum_enable = 0;
+    first_accepted = core_reset_at(core_cycle + 2, 3);
+    core_wait_until(first_accepted + 10);
+    scan_en = 1'b1;
+    foreach (branches[n])
+      branches[n].scan_shift();
+    for (int n = 0; n < 40; n++) begin
+      ring_entry_t entry = '{reset: 0, fast: 0, en: 1'($urandom_range(1)), data: 1'($urandom_range(1))};
+      ring.entries.push_back(entry);
+    end
+    for (longint c = core_cycle + 4; c < core_cycle + 760; c += 2 + $urandom_range(40))
+      request_at(c);
+    core_wait(800);
+    scan_en = 1'b0;
+    foreach (branches[n])
+      branches[n].scan_shift();
+    core_wait(4);
+
+    power_up();
+    start_traffic();
+    watch_zero(core_cycle);
+    clear_readback();
+    stimulus.draw_distinct();
+    load_config();
+    check_ready_readback(0, "first load after scan shift");
+    first_switch("first switch after scan shift");
+    core_wait(300);
+
+    clear_readback();
+    stimulus.draw_distinct();
+    load_config();
+    check_ready_readback(1, "load after the first switch");
+    switch_and_settle(300);
+  endtask
+
+  // One request per load at each clk_core cycle from -50 to +50 ns
+  // around the fall of the early busy flag, after a core reset during the
+  // load. The outcome shows as all tiles or none, and the next load reads
+  // back the same outcome in the toggles and the ready bits.
+  task automatic test_flag_fall_load();
+    longint request = -1;
+    int previous = -1;
+    int accepted = 0;
+    int refused = 0;
+    real fast_period = ring.fast_period;
+
+    power_up();
+    start_traffic();
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
+
+    // Each burst runs fast from its third bit to its fourth last, so the
+    // flags rise and fall at the ring period. The previous request lies more
+    // than 100 ns before the first shift, so its swap has long completed.
+    if (ring.fast_period == FAST_RING_PERIOD)
+      ring.fast_period = FLAG_FAST_RING_PERIOD;
+    ring.lead_slow_bits = 2;
+    ring.tail_slow_bits = 4;
+
+    for (int offset = -FLAG_OFFSET; offset <= FLAG_OFFSET + 1; offset++) begin
+      real t_fall;
+      longint first_accepted;
+      longint first;
+      int outcome;
+      string what;
+
+      @(ring_done);
+      zero_until = 0;
+      clear_readback();
+      ring.idle(4);
+      stimulus.draw(D_MIN + 1, 40);
+      ring.burst(stimulus.image());
+      t_fall = ring_edge_ahead(ring.last_enabled() + 6);
+      request = cycle_near(t_fall + offset * core_period);
+      if (offset <= FLAG_OFFSET)
+        request_at(request);
+
+      // The statuses are taken at the start of the burst, before the reset
+      ring_wait(10);
+      quiet_core_reset(3, first_accepted);
+      core_wait(2);
+      first = switch_sample(request);
+      watch_zero(first_accepted + BSUM_LATENCY);
+      if (offset <= FLAG_OFFSET)
+        zero_until = output_cycle(first, 0);
+      wait_ring_idle();
+
+      what = $sformatf("load %0d", offset + FLAG_OFFSET);
+      if (previous >= 0) begin
+        check_ready_readback(previous, what);
+        check_readback(STATUS_ACCEPTED, previous, what);
+        check_readback(STATUS_REFUSED, !previous, what);
+      end
+      if (offset > FLAG_OFFSET)
+        break;
+      if (branches[0].early_fall < t_fall - 0.001 || branches[0].early_fall > t_fall + 0.001)
+        fail($sformatf("bench: early flag fell at %0.3f ns, the request was aimed at %0.3f ns", branches[0].early_fall,
+                       t_fall));
+
+      what = $sformatf("request %0d cycles from the fall of the early flag", offset);
+      core_wait_until(output_cycle(first + 3, 1));
+      outcome = branches[0].decision_of(request);
+      foreach (branches[n])
+        if (branches[n].decision_of(request) != outcome)
+          outcome = -1;
+      if (outcome < 0) begin
+        fail($sformatf("%s: the data leaves the outcome open", what));
+        outcome = 0;
+      end
+      if (offset < -SYNC_MARGIN && outcome)
+        fail($sformatf("%s: accepted", what));
+      if (offset > SYNC_MARGIN && !outcome)
+        fail($sformatf("%s: refused", what));
+      check_contribution(first - 3, first + 3, outcome ? first : first + 4, what);
+      accepted += outcome;
+      refused += !outcome;
+      previous = outcome;
+    end
+    $display("flag fall after a load: %0d requests accepted, %0d refused", accepted, refused);
+    zero_until = 0;
+    ring.fast_period = fast_period;
+    ring.lead_slow_bits = SLOW_BITS;
+    ring.tail_slow_bits = SLOW_BITS;
+  endtask
+
+  // The same around the fall of the early flag after a ring reset. The ring
+  // is not loaded then, so every request is refused and the chip stays
+  // without a contribution.
+  task automatic test_flag_fall_reset();
+    longint first_accepted;
+
+    power_up();
+    start_traffic();
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
+    switch_and_settle(200);
+    quiet_core_reset(3, first_accepted);
+    watch_zero(first_accepted + BSUM_LATENCY);
+    core_wait(100);
+
+    for (int offset = -FLAG_OFFSET; offset <= FLAG_OFFSET; offset++) begin
+      real t_fall;
+      longint request;
+
+      @(ring_done);
+      ring.hold(2, 1, 0);
+      ring.idle(RESET_DELAY + 5);
+      t_fall = ring_edge_ahead(2 + RESET_DELAY + 3);
+      request = cycle_near(t_fall + offset * core_period);
+      request_at(request);
+      while (ring.entries.size() > 0)
+        @(ring_done);
+      core_wait_until(request + DECISION_LAG + 1);
+      check_decision(request, REFUSE, $sformatf("request %0d cycles from the fall of the early flag after a ring reset",
+                                                offset));
+      if (branches[0].early_fall < t_fall - 0.001 || branches[0].early_fall > t_fall + 0.001)
+        fail($sformatf("bench: early flag fell at %0.3f ns, the request was aimed at %0.3f ns", branches[0].early_fall,
+                       t_fall));
+    end
+    core_wait(100);
+
+    step("load after the ring resets");
+    clear_readback();
+    stimulus.draw(D_MIN + 1, 40);
+    load_config();
+    check_ready_readback(0, "load after the ring resets");
+    check_readback(STATUS_ACCEPTED, 0, "load after the ring resets");
+    check_readback(STATUS_REFUSED, (2 * FLAG_OFFSET + 1) % 2, "load after the ring resets");
+    first_switch("switch after the ring resets");
+    core_wait(200);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Main
 
   function automatic int name_seed(string name);
@@ -1426,9 +1885,17 @@ module cuanza_ttd_tb;
     int seed;
     real ring_period;
     chip_reference first;
+    string tests[$];
+    int name_start = 0;
 
-    if ($value$plusargs("test=%s", test_name))
+    if ($value$plusargs("test=%s", run_name))
       ;
+    for (int n = 0; n <= run_name.len(); n++)
+      if (n == run_name.len() || run_name[n] == ",") begin
+        tests.push_back(run_name.substr(name_start, n - 1));
+        name_start = n + 1;
+      end
+    test_name = tests[0];
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     if ($value$plusargs("ring_period_ns=%f", ring_period)) begin
@@ -1437,7 +1904,7 @@ module cuanza_ttd_tb;
       ring_half = ring_period / 2;
     end
     if (!$value$plusargs("seed=%d", seed))
-      seed = name_seed(test_name);
+      seed = name_seed(run_name);
     void'($urandom(seed));
     first = new();
     first.core_period = core_period;
@@ -1452,37 +1919,49 @@ module cuanza_ttd_tb;
       run_core_clock();
       run_ring_clock();
       begin
-        #(WATCHDOG_NS * ring.fast_period / FAST_RING_PERIOD);
+        #(WATCHDOG_NS * tests.size() * ring.fast_period / FAST_RING_PERIOD);
         $display("BENCH FAIL %s: watchdog at %0.1f us", test_name, $realtime / 1000.0);
         $fatal(1, "watchdog");
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "switch_sweep": test_switch_sweep();
-      "switch_reset": test_switch_reset();
-      "stale_history": test_stale_history();
-      "ring_readback": test_ring_readback();
-      "delay_jumps": test_delay_jumps();
-      "delay_limits": test_delay_limits();
-      "stream_phase": test_stream_phase();
-      "saturation": test_saturation();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may hold several tests, each from its own power-up
+    foreach (tests[n]) begin
+      test_name = tests[n];
+      case (test_name)
+        "workload": test_workload();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "switch_sweep": test_switch_sweep();
+        "switch_reset": test_switch_reset();
+        "stale_history": test_stale_history();
+        "ring_readback": test_ring_readback();
+        "delay_jumps": test_delay_jumps();
+        "delay_limits": test_delay_limits();
+        "stream_phase": test_stream_phase();
+        "saturation": test_saturation();
+        "first_switch": test_first_switch();
+        "core_reset_alone": test_core_reset_alone();
+        "refused_switch": test_refused_switch();
+        "scan_reset": test_scan_reset();
+        "flag_fall_load": test_flag_fall_load();
+        "flag_fall_reset": test_flag_fall_reset();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = run_name;
 
     $display("%s: %0d cycles, %0d words checked (%0d valid), %0d ring_out bits checked, %0d decisions checked",
-             test_name, core_cycle, words_checked, valid_words_checked, ring_bits_checked, decisions_checked);
-    $display("%s: %0d status bits taken just after a ring reset checked, loaded among them as 0 %0d times", test_name,
+             run_name, core_cycle, words_checked, valid_words_checked, ring_bits_checked, decisions_checked);
+    $display("%s: %0d status bits taken just after a ring reset checked, loaded among them as 0 %0d times", run_name,
              reset_captures_checked, loaded_cleared_checked);
+    $display("%s: %0d words checked to pass without a contribution", run_name, zero_words_checked);
     if (words_checked < 1000 || valid_words_checked < 500)
       fail("bench: too few beam-sum words checked");
     if (ring_bits_checked < min_ring_bits)
       fail("bench: too few ring_out bits checked");
     if (failures > 0)
-      $fatal(1, "BENCH FAIL %s: %0d mismatches", test_name, failures);
+      $fatal(1, "BENCH FAIL %s: %0d mismatches", run_name, failures);
     $display("BENCH PASS");
     $finish;
   end

@@ -313,12 +313,27 @@ module ttd_tile_tb;
   int latency_min = 1000;
   int latency_max = -1;
 
+  // Partial sums as the tile showed them, by input cycle, and the running
+  // count of words that carried one
+  bit shown_partial[HISTORY];
+  longint shown_partial_total[HISTORY];
+  longint shown_partial_words = 0;
+
+  // Odd word at whose end the model last started to contribute
+  longint contribution_start = -1;
+
+  // Last status bits read at ring_out where the model knew them: 0, 1, 2
+  // when not read since the bench cleared it, 3 when unknown. Plain values,
+  // since a two-state simulator would turn an x into 0.
+  int status_read[2] = '{2, 2};
+
   // ----------------------------------------------------------------------
   // Reporting
 
-  function automatic void fail(string text);
+  // Mismatches are reported up to MAX_REPORTS, the checks of a test's own steps always
+  function automatic void fail(string text, bit step = 0);
     failures++;
-    if (failures <= MAX_REPORTS) begin
+    if (failures <= MAX_REPORTS || step) begin
       $display("BENCH FAIL %s: %s", test_name, text);
       $error("%s", text);
     end
@@ -398,6 +413,10 @@ module ttd_tile_tb;
       if (expect_data != input_history[expect_input % HISTORY])
         partial_words++;
       count_wraps(input_history[expect_input % HISTORY], expect_data);
+      shown_partial[expect_input % HISTORY] = bsum_out_data !== input_history[expect_input % HISTORY];
+      if (shown_partial[expect_input % HISTORY])
+        shown_partial_words++;
+      shown_partial_total[expect_input % HISTORY] = shown_partial_words;
     end
 
     // Feedthroughs are plain wires
@@ -416,6 +435,7 @@ module ttd_tile_tb;
     bit drive_feed_valid;
     bit [WORD_BITS-1:0] drive_data;
     bit [FEED_BITS-1:0] drive_feed;
+    bit contributed;
 
     check_core_outputs();
 
@@ -447,11 +467,20 @@ module ttd_tile_tb;
     feed_data = drive_feed;
     {ft_feed_in_valid, ft_feed_in_data} = ft_feed_drive;
     {ft_ring_en_in, ft_ring_busy_in, ft_ring_in_in, ft_ring_out_in} = ft_ring_drive;
+    if (scan_en)
+      scan_in = 5'($urandom_range(31));
     input_history[core_cycle % HISTORY] = drive_data;
     valid_history[core_cycle % HISTORY] = drive_valid;
 
+    contributed = model.contributes();
     model.core_step(core_cycle, core_edge_time(core_cycle), rst_drive, drive_valid, drive_odd, drive_swap,
                     drive_data, drive_feed_valid, drive_feed);
+    if (!contributed && model.contributes())
+      contribution_start = core_cycle;
+    // The word of this cycle goes into the chains, not the registers, in a
+    // stitched netlist, so scan shift makes it unknown too
+    if (scan_en)
+      model.scan_shift();
     model.expected_word(expect_valid_known, expect_valid, expect_flags_known, expect_odd, expect_swap,
                         expect_data_known, expect_data, expect_input);
     take_model_error();
@@ -461,6 +490,16 @@ module ttd_tile_tb;
 
   always @(negedge clk_core)
     core_tick();
+
+  // Scan shift may start between a cycle's tick and its edge, and a
+  // stitched netlist then shifts the chains at that edge already, so the
+  // expectations of that cycle go as well
+  always @(posedge scan_en) begin
+    model.scan_shift();
+    expect_valid_known = 0;
+    expect_flags_known = 0;
+    expect_data_known = 0;
+  end
 
   // ----------------------------------------------------------------------
   // Ring domain: check ring_out, drive the ring inputs, step the model
@@ -478,8 +517,10 @@ module ttd_tile_tb;
                        expected, tag == 1 + TILE_STATUS_READY ? " (status ready)"
                                  : tag == 1 + TILE_STATUS_SWAP ? " (status swap_toggle)"
                                  : model.ring_out_cleared() ? " (status position cleared by the ring reset)" : ""));
-      if (tag != 0)
+      if (tag != 0) begin
         status_checked[tag - 1][expected]++;
+        status_read[tag - 1] = ring_out === 1'b1 ? 1 : ring_out === 1'b0 ? 0 : 3;
+      end
       if (model.ring_out_cleared())
         cleared_bits_checked++;
     end
@@ -498,6 +539,8 @@ module ttd_tile_tb;
     ring_in = data;
 
     model.ring_step($realtime + RING_PERIOD / 2, !entry.reset, entry.en, entry.busy, data);
+    if (scan_en)
+      model.scan_shift();
     take_model_error();
     ring_cycle++;
     ->ring_done;
@@ -625,6 +668,40 @@ module ttd_tile_tb;
     if (seen == 0)
       fail($sformatf("bench: no %s", what));
   endfunction
+
+  // Core reset in mid-traffic, the tile accepting again from cycle first.
+  // Returns the count of words with a partial sum up to the one before first.
+  task automatic core_reset(longint first, int low_cycles, output longint quiet_total);
+    reset_before(first, low_cycles);
+    core_wait_until(first + TILE_LATENCY);
+    quiet_total = shown_partial_total[(first - 1) % HISTORY];
+  endtask
+
+  // No word up to the odd word of cycle start has a partial sum beyond
+  // quiet_total, and both words of the next sample have one
+  task automatic check_first_sample(longint start, longint quiet_total, string what);
+    core_wait_until(start + 2 + TILE_LATENCY);
+    if (contribution_start != start)
+      fail($sformatf("bench: %s: the model starts to contribute after cycle %0d, planned after cycle %0d", what,
+                     contribution_start, start));
+    if (shown_partial_total[start % HISTORY] != quiet_total)
+      fail($sformatf("%s: %0d words with a partial sum up to input cycle %0d", what,
+                     shown_partial_total[start % HISTORY] - quiet_total, start), 1);
+    for (longint c = start - 1; c <= start + 2; c++)
+      if (shown_partial[c % HISTORY] != (c > start))
+        fail($sformatf("%s: the %s word of input cycle %0d %s a partial sum", what, odd_of(c) ? "odd" : "even", c,
+                       shown_partial[c % HISTORY] ? "has" : "lacks"), 1);
+  endtask
+
+  // Turn the segment round and compare the ready bit that leaves it
+  task automatic read_ready(bit value, string what);
+    status_read[TILE_STATUS_READY] = 2;
+    read_back();
+    if (status_read[TILE_STATUS_READY] != value)
+      fail($sformatf("%s: ready read back as %0s, expected %0d", what,
+                     status_read[TILE_STATUS_READY] == 2 ? "nothing" : status_read[TILE_STATUS_READY] == 3 ? "x"
+                     : $sformatf("%0d", status_read[TILE_STATUS_READY]), value), 1);
+  endtask
 
   // ----------------------------------------------------------------------
   // Runs
@@ -790,12 +867,13 @@ module ttd_tile_tb;
     measure_latency();
 
     // Shortest reset; the first accepted cycle has an even valid word. The
-    // swap after it leaves swap_toggle at 1, where a kept value would be 0.
+    // swap after it, which the tile needs to contribute again, leaves
+    // swap_toggle at 1, where a kept value would be 0.
     first = even_at_or_after(core_cycle + 10);
     reset_before(first, 2);
     valid_plan[first] = 1;
-    core_wait_until(first + 300);
-    swap_and_settle(100);
+    core_wait_until(first + 10);
+    swap_and_settle(400);
 
     // Core reset followed by words before the lock, as the top sends them:
     // all odd, none valid, no feed. The statuses are read back meanwhile.
@@ -813,6 +891,7 @@ module ttd_tile_tb;
     all_odd = 0;
     phase_base = even_at_or_after(core_cycle + 1);
     wait_ring_idle();
+    swap_and_settle(100);
     read_back();
 
     // Ring reset alone in mid-traffic, the busy flag high from its start; the
@@ -853,7 +932,7 @@ module ttd_tile_tb;
     expect_some("ready read back as 1", status_checked[TILE_STATUS_READY][1]);
     expect_some("swap_toggle read back as 0", status_checked[TILE_STATUS_SWAP][0]);
     expect_some("swap_toggle read back as 1", status_checked[TILE_STATUS_SWAP][1]);
-    expect_count("matrix loads", model.swap_loads, 5);
+    expect_count("matrix loads", model.swap_loads, 6);
   endtask
 
   task automatic test_ring_readback();
@@ -864,8 +943,9 @@ module ttd_tile_tb;
     power_up();
     start_traffic(90);
 
-    // A random segment in, then out under a second one
+    // A random segment in and swapped in, then out under a second one
     load_segment(stimulus.random_segment());
+    swap_and_settle(100);
     load_segment(stimulus.random_segment());
 
     // Two turns in one burst with pauses: what enters in the first comes out in the second
@@ -895,7 +975,7 @@ module ttd_tile_tb;
     checked = ring_bits_checked;
     if (checked < 5 * (SEGMENT_BITS - 2))
       fail($sformatf("bench: only %0d ring_out bits checked", checked));
-    expect_count("matrix loads", model.swap_loads, 2);
+    expect_count("matrix loads", model.swap_loads, 3);
   endtask
 
   task automatic test_limits();
@@ -921,6 +1001,166 @@ module ttd_tile_tb;
     expect_some("negative half rounded", model.taps_half_negative);
     expect_some("beam sum wrapped up", wraps_high);
     expect_some("beam sum wrapped down", wraps_low);
+  endtask
+
+  task automatic test_first_load();
+    longint first;
+    longint load;
+    longint refill;
+    longint refill_distance;
+    longint quiet;
+    int loads;
+
+    // After power-up, windows refilled long before the load
+    power_up();
+    start_traffic(90);
+    quiet = shown_partial_words;
+    stimulus.distinct_matrix();
+    load_segment(stimulus.segment());
+    load = swap_soon(3);
+    check_first_sample(load, quiet, "load after power-up");
+    core_wait(100);
+
+    // Core reset, a new matrix on the ring, then the load
+    first = odd_at_or_after(core_cycle + 10);
+    core_reset(first, 3, quiet);
+    stimulus.distinct_matrix();
+    load_segment(stimulus.segment());
+    load = swap_soon(3);
+    check_first_sample(load, quiet, "load after a core reset, windows refilled");
+    core_wait(100);
+
+    // Load right after a core reset; the windows then decide
+    loads = model.swap_loads;
+    first = odd_at_or_after(core_cycle + 10);
+    load = first + 2;
+    swap_plan[load] = 1;
+    core_reset(first, 3, quiet);
+    core_wait_until(load);
+    expect_count("early matrix loads", model.swap_loads - loads, 1);
+    if (model.windows_ready)
+      fail("bench: windows refilled before the early load");
+    while (contribution_start <= load && core_cycle < load + 200)
+      core_wait(1);
+    if (contribution_start <= load) begin
+      fail("bench: no contribution within 200 cycles of the early load");
+      return;
+    end
+    refill = contribution_start;
+    refill_distance = refill - first;
+    check_first_sample(refill, quiet, "load before the windows refill");
+    core_wait(100);
+
+    // Load on the odd word that refills the windows, the same distance from
+    // a reset of the same length and phase
+    first = odd_at_or_after(core_cycle + 10);
+    load = first + refill_distance;
+    swap_plan[load] = 1;
+    core_reset(first, 3, quiet);
+    core_wait_until(load - 1);
+    if (model.windows_ready)
+      fail("bench: windows refilled before the load that was to meet the refill");
+    check_first_sample(load, quiet, "load on the refilling word");
+    core_wait(200);
+    measure_latency();
+    expect_count("matrix loads", model.swap_loads, 4);
+  endtask
+
+  task automatic test_reset_status();
+    longint first;
+    longint load;
+    longint quiet;
+    longint shown;
+    int loads;
+
+    power_up();
+    start_traffic(90);
+    stimulus.distinct_matrix();
+    load_segment(stimulus.segment());
+    swap_and_settle(100);
+    read_ready(1, "after the first load");
+
+    // Ring reset alone while the tile contributes
+    shown = shown_partial_words;
+    ring_plan.reset(3, 1, 0);
+    ring_plan.idle(4, 1);
+    wait_ring_idle();
+    if (!model.contributes())
+      fail("bench: the model stopped contributing at a ring reset");
+    read_ready(1, "after a ring reset alone");
+    expect_some("partial sums across the ring reset", shown_partial_words - shown);
+
+    // Core reset alone; the windows refill but nothing is loaded
+    first = odd_at_or_after(core_cycle + 10);
+    core_reset(first, 3, quiet);
+    core_wait(300);
+    read_ready(0, "after a core reset alone");
+
+    // Markers on even words, and under the busy flag of a read-back, load nothing
+    loads = model.swap_loads;
+    for (int n = 0; n < 4; n++)
+      swap_plan[even_at_or_after(core_cycle + 4 + 6 * n)] = 1;
+    core_wait(40);
+    ring_plan.burst('0, SEGMENT_BITS, 1, '{}, 0);
+    ring_wait(8);
+    for (int n = 0; n < 4; n++) begin
+      void'(swap_soon(3));
+      ring_wait(60);
+    end
+    wait_ring_idle();
+    expect_count("matrix loads on even words or under the busy flag", model.swap_loads - loads, 0);
+    read_ready(0, "after swaps under the busy flag");
+
+    // The load after them
+    load = swap_soon(3);
+    check_first_sample(load, quiet, "load after a core reset alone");
+    core_wait(100);
+    read_ready(1, "after the load");
+    measure_latency();
+    expect_count("matrix loads", model.swap_loads, 2);
+  endtask
+
+  // Scan shift of a contributing tile, with random scan inputs, traffic and
+  // ring bits. In the RTL the chains are not stitched yet, so scan_en reaches
+  // only the clock gates, which then clock the shadow and active matrices in
+  // every cycle.
+  task automatic test_scan();
+    longint load;
+    longint quiet;
+
+    power_up();
+    start_traffic(90);
+    stimulus.distinct_matrix();
+    load_segment(stimulus.segment());
+    swap_and_settle(100);
+
+    // Every word stays odd in the shift, as before a lock, since the tile's
+    // assertion that both words of a sample see one window and one matrix
+    // does not exclude scan_en.
+    all_odd = 1;
+    feed_enable = 0;
+    scan_en = 1;
+    ring_plan.burst(stimulus.random_segment(), 150, 0, '{}, 0);
+    ring_wait(200);
+    scan_en = 0;
+    scan_in = '0;
+
+    // Both resets, a load and the swap
+    ring_plan.reset(8, 1, 0);
+    ring_plan.idle(2, 1);
+    rst_drive = 0;
+    core_wait(10);
+    rst_drive = 1;
+    start_traffic(90);
+    quiet = shown_partial_words;
+    stimulus.distinct_matrix();
+    load_segment(stimulus.segment());
+    load = swap_soon(3);
+    check_first_sample(load, quiet, "load after scan shift");
+    core_wait(300);
+    read_ready(1, "after scan shift and a load");
+    measure_latency();
+    expect_count("matrix loads", model.swap_loads, 2);
   endtask
 
   // ----------------------------------------------------------------------
@@ -965,6 +1205,9 @@ module ttd_tile_tb;
       "resets": test_resets();
       "ring_readback": test_ring_readback();
       "limits": test_limits();
+      "first_load": test_first_load();
+      "reset_status": test_reset_status();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,4 +1,4 @@
-# Tile floorplan: die, rows and tracks from the netlist's area
+# Tile floorplan: the fixed die, its rows and tracks
 
 source flow/common/setup.tcl
 source flow/tile/settings.tcl
@@ -20,24 +20,34 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area * (1 + $repair_growth) / $core_utilization}]
-puts [format "floorplan: %.1f um2 of cells with %d scan flops, core %.1f um2" $cell_area $flops $core_area]
+puts [format "floorplan: %.1f um2 of cells with %d scan flops" $cell_area $flops]
 
-# Core height, at least two M4 tracks for each pin of the west edge
-set west_pins [llength [get_ports {bsum_in_* scan_in*}]]
-set core_height [expr {max(sqrt($core_area / $aspect_ratio), 2 * $west_pins * $height_step)}]
-set core_width [expr {max($core_area / $core_height, $aspect_ratio * $core_height)}]
-
-# Die on the track grid; an odd count of width steps puts the middle on an M5 track
-set steps [expr {int(ceil(($core_width + 2 * $core_margin) / $width_step))}]
-if {$steps % 2 == 0} {
-  incr steps
-}
-set die_width [expr {$steps * $width_step}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set die_height [expr {ceil(($rows * $row_height + 2 * $core_margin) / $height_step) * $height_step}]
-set core_top [expr {$core_margin + $rows * $row_height}]
+# The die and its rows are fixed inputs (settings): release 1.1's outline
+# and core. The netlist's area only tells how full the core will be; the
+# floorplan check holds the placed utilization, spares included, to the
+# target.
+lassign $die_size die_width die_height
+set core_top [expr {$core_margin + $core_rows * $row_height}]
 set core_right [expr {$die_width - $core_margin}]
+set rows $core_rows
+foreach {value step name} [list $die_width $width_step width $die_height $height_step height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: the fixed die $name $value um is no multiple of $step um"
+  }
+}
+if {int(round($die_width / $width_step)) % 2 == 0} {
+  error "floorplan: the fixed die width $die_width um is an even count of $width_step um steps"
+}
+if {$core_top > $die_height - $core_margin + 1e-6} {
+  error "floorplan: $core_rows rows do not fit in the fixed die height $die_height um"
+}
+set west_pins [llength [get_ports {bsum_in_* scan_in*}]]
+if {$core_rows * $row_height < 2 * $west_pins * $height_step} {
+  error "floorplan: $core_rows rows leave less than two M4 tracks for each of the $west_pins west pins"
+}
+puts [format "floorplan: fixed core %.1f um2, %.1f%% of it for the netlist's cells with scan" \
+  [expr {($core_right - $core_margin) * ($core_top - $core_margin)}] \
+  [expr {100 * $cell_area / (($core_right - $core_margin) * ($core_top - $core_margin))}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top] -site $site
 puts [format "floorplan: die %.3f x %.3f um, %d rows" $die_width $die_height $rows]

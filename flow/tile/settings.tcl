@@ -1,8 +1,13 @@
 # Tile layout settings by stage
 
 # Floorplan
-# The core is sized for 52% once the flops carry scan and repair has added
-# its share; repair_growth is that share on top of the scan netlist.
+# The die is fixed: release 1.1's outline (107.568 x 72.384 um, 7,786 um2,
+# inside the specification's 7,850 um2) with its core of 260 rows inside a
+# margin of 1.08 um. The placed cells, spares included, may take at most 52%
+# of the core; repair_growth is the share that repair adds to the scan
+# netlist, which sets the least utilization the floorplan check expects.
+set die_size {107.568 72.384}
+set core_rows 260
 set core_utilization 0.52
 set repair_growth 0.10
 set aspect_ratio 1.5

@@ -141,10 +141,23 @@ set upper_y [expr {$lower_y + $row_step}]
 
 # Die and core
 set margin [dbu $core_margin]
-set die_width [expr {$column_x + 3 * $column_step + $tile_width + [dbu $east_margin] - 2 * $margin}]
-set die_width [expr {2 * $margin + int(ceil(double($die_width) / $site_width)) * $site_width}]
-set die_height [expr {$upper_y + $tile_height + [dbu $north_margin] - 2 * $margin}]
-set die_height [expr {2 * $margin + int(ceil(double($die_height) / $row_height)) * $row_height}]
+# The die is a fixed input (settings). What the tile grid needs, with the
+# east and north margins, has to fit in it: a larger tile stops the
+# floorplan here instead of growing the die.
+set needed_width [expr {$column_x + 3 * $column_step + $tile_width + [dbu $east_margin] - 2 * $margin}]
+set needed_width [expr {2 * $margin + int(ceil(double($needed_width) / $site_width)) * $site_width}]
+set needed_height [expr {$upper_y + $tile_height + [dbu $north_margin] - 2 * $margin}]
+set needed_height [expr {2 * $margin + int(ceil(double($needed_height) / $row_height)) * $row_height}]
+lassign $die_size fixed_width fixed_height
+set die_width [dbu $fixed_width]
+set die_height [dbu $fixed_height]
+puts "floorplan: the tile grid needs [um $needed_width] x [um $needed_height] um of the fixed die"
+if {$needed_width > $die_width || $needed_height > $die_height} {
+  error "floorplan: the tile grid needs [um $needed_width] x [um $needed_height] um, more than the fixed die $fixed_width x $fixed_height um"
+}
+if {($die_width - 2 * $margin) % $site_width != 0 || ($die_height - 2 * $margin) % $row_height != 0} {
+  error "floorplan: the fixed die $fixed_width x $fixed_height um is not a whole number of sites and rows inside its margins"
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
   -core_area [list [um $margin] [um $margin] [um [expr {$die_width - $margin}]] [um [expr {$die_height - $margin}]]]

@@ -17,6 +17,9 @@ set east_margin 10.0
 set north_margin 2.0
 set strip_height 75.0
 set core_margin 1.08
+# The die is fixed: release 1.1's outline, inside the specification's
+# 112,000 um2. The floorplan stops if the tile grid no longer fits in it.
+set die_size {483.624 229.770}
 set south_pin_layer M5
 set west_pin_layer M4
 set pin_depth 0.24

@@ -1,112 +1,0 @@
-# Top sign-off configuration of release 1.1: the top of release 1.0 over the ECO tile
-# The power sources follow the layout's M9 straps and are generated with it
-include = ["signoff/cuanza_ttd.limits.toml", "signoff/cuanza_ttd.power.toml"]
-design = "designs/cuanza_ttd_eco.json"
-patience = 3
-
-# The top's own netlist and layout are those of release 1.0, copied once the
-# rebuild matched release 1.0's digests. The change touches no file that the
-# top's synthesis reads (its RTL holds the tile as a block), so the top's
-# synthesis of release 1.0 is also that of the changed RTL. The GDS is merged
-# again with the ECO tile's.
-[files]
-synth = "build/cuanza_ttd/synth/cuanza_ttd.v"
-def = "build/eco/cuanza_ttd/cuanza_ttd.def"
-gds = "build/eco/cuanza_ttd/cuanza_ttd.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cuanza_ttd.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cuanza_ttd.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-# Feeder SRAM, with the project's own model, which replaces a word on a write
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-# Hardened tile after the ECO, with the views written from its layout and
-# the ECO tile's own sign-off
-[[macro]]
-name = "ttd_tile"
-lef = "build/eco/tile_views/ttd_tile.lef"
-gds = "build/eco/ttd_tile/final/ttd_tile.gds"
-lib = { slow = "build/eco/tile_views/ttd_tile_SS.lib", typical = "build/eco/tile_views/ttd_tile_TT.lib", fast = "build/eco/tile_views/ttd_tile_FF.lib" }
-report = "build/signoff/ttd_tile_eco/report.json"
-
-# Both resets are asserted asynchronously and released through synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n"]
-reason = "core and ring resets from the chip's reset controller, asynchronous to both clocks"
-
-# Core status toggles into the top's read-only ring positions
-[[crossing]]
-scheme = "synchroniser"
-from = ["pins.phase_error_toggle", "switch_sequencer.accepted_toggle", "switch_sequencer.refused_toggle"]
-to = ["ring_segment.phase_error_sync.stage[0]", "ring_segment.accepted_sync.stage[0]", "ring_segment.refused_sync.stage[0]"]
-reason = "each status is a toggle register on clk_core that flips once per event and goes straight into its own two-stage synchronizer on ring_clk"
-
-# Ring ready into the beam-switch sequencer
-[[crossing]]
-scheme = "synchroniser"
-from = ["ring_front.ready"]
-to = ["switch_sequencer.ready_sync.stage[0]"]
-reason = "ready is a ring_clk register (early busy flag low and ring loaded) that goes straight into a two-stage synchronizer on clk_core, and the sequencer accepts a request only on the synchronized value"
-
-# Late busy flag into the tiles. The synchronizer sits inside the hardened
-# tile, where this check cannot look; the tile's own sign-off verifies it.
-[[crossing]]
-scheme = "other"
-from = ["ring_front.busy_late"]
-to = ["tile_*.ring_busy"]
-reason = "busy_late is a ring_clk register wired to every tile's ring_busy pin, the upper tiles through the lower tiles' feedthroughs. Inside the tile it passes a two-stage synchronizer on clk_core (matrix.busy_sync) before it gates the matrix load, and is otherwise used only by the status positions, which run on ring_clk."
-
-# Shadow coarse delays into the feeders' active delays, mission mode
-[[crossing]]
-scheme = "qualified"
-modes = ["func"]
-from = ["ring_segment.shadow"]
-to = ["feeder_*.delay_active"]
-reason = "the active delays load only when the swap pulse opens their clock gate, and a swap is accepted only while the synchronized ready flag is high. Ready falls at the ring edge at which the early busy flag rises, and the shadow first shifts four ring_clk edges (80 ns) later. Every feeder has loaded 19 clk_core cycles after the accept, which comes at most three cycles after ready fell, so the shadow is held still by the early busy flag for more than 55 ns beyond the last load."
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in the layout"
-
-# The bench runs the ring clock at 1 ns inside its bursts, so the power
-# workload asks for the func mode's ring period on every cycle. Power is taken
-# on the closing window of mission traffic, which the bench marks with two
-# FIGURE lines.
-[power]
-workload = "test=workload +ring_period_ns=20"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
-# Nothing of the top's own changes. Its final DEF is byte for byte release
-# 1.0's, and sign-off refuses a start that equals the final layout, so the
-# start here is release 1.0's final netlist and the items are those that a
-# netlist shows. That the DEF, and with it every placement, pin and wire, is
-# release 1.0's is shown by make eco-top-frozen against the recorded digests.
-[frozen]
-start = "build/cuanza_ttd/final/cuanza_ttd.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the ECO changes only the tile under the top"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
