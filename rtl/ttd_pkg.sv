@@ -7,6 +7,7 @@ package ttd_pkg;
 
   localparam int TAP_COUNT = 4 * WINDOW_DEPTH;
   localparam int SELECT_WIDTH = $clog2(TAP_COUNT);
+  localparam int SLOT_WIDTH = $clog2(WINDOW_DEPTH);
 
   // Partial sums are zero until this sample number is the window's newest
   localparam int READY_SAMPLE = WINDOW_DEPTH + 2;

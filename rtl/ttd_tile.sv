@@ -56,6 +56,7 @@ module ttd_tile
   logic [ELEMENTS-1:0][3:0][2*SAMPLE_WIDTH-1:0] history;
   logic [ELEMENTS-1:0][2*SAMPLE_WIDTH-1:0] whole_taps;
   logic [ELEMENTS-1:0][PHASES-1:1][2*TAP_WIDTH-1:0] fraction_taps;
+  logic [SLOT_WIDTH-1:0] newest;
   logic [ELEMENTS-1:0][TAP_COUNT-1:0][2*TAP_WIDTH-1:0] window;
   logic [ELEMENTS-1:0][BEAMS-1:0][SELECT_WIDTH-1:0] active;
   logic [SLOTS-1:0][ELEMENTS-1:0][2*TAP_WIDTH-1:0] selected;
@@ -97,9 +98,11 @@ module ttd_tile
   tile_window window_bank (
     .clk           (clk_core),
     .scan_en       (scan_en),
+    .reset_n       (reset_n),
     .load          (bsum_in_odd),
     .whole_taps    (whole_taps),
     .fraction_taps (fraction_taps),
+    .newest        (newest),
     .window        (window)
   );
 
@@ -122,6 +125,7 @@ module ttd_tile
 
   tile_crossbar crossbar (
     .odd      (bsum_in_odd),
+    .newest   (newest),
     .window   (window),
     .matrix   (active),
     .selected (selected)
@@ -188,7 +192,7 @@ module ttd_tile
 
   // Both words of a sample see one window and one matrix
   assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !core_checks_on)
-    ($past(reset_n) && !$past(bsum_in_odd) && bsum_in_odd) |-> ($stable(window) && $stable(active)));
+    ($past(reset_n) && !$past(bsum_in_odd) && bsum_in_odd) |-> ($stable(window) && $stable(newest) && $stable(active)));
 
   // Feeds come with odd words
   assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !core_checks_on) feed_valid |-> bsum_in_odd);
