@@ -94,9 +94,14 @@ set_output_delay {*}$ring -max [expr {$ring_period - 450}] [get_ports ft_ring_bu
 set_output_delay {*}$ring -min 0 [get_ports ft_ring_busy_out]
 
 # Scan ports
+# In mission mode the chain ends are timed through the top to the chip's
+# scan_out pins, whose own budget is 500 ps. The route from the far tile to
+# those pins takes about 300 ps, so the tile keeps 200 ps from its last flop
+# to the pin, as on bsum_out, and repair inside the tile cannot spend slack
+# that the chip's path needs.
 set_input_delay {*}$core -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 800 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$ring -max 500 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]

@@ -77,3 +77,24 @@ top-flat-faults: $(flat_levels) $(top_sdc) scripts/flat_timing.tcl flow/common/s
 	! $(call flat_fault_run,virtual_clock,FLOW_SDC=$(flat_faults)/virtual_clock.sdc)
 	$(call flat_refused,virtual_clock,constraints leave gaps)
 .PHONY: top-flat-faults
+
+# The tile's setup slack on each clk_core chain end, from its sign-off run,
+# may be no larger than the flat slack through that end, so that repair in the
+# tile cannot spend what the chip's path needs
+SCAN_BUDGET_TILE ?= build/signoff/$(tile_design)/timing/func/SS/sta.tsv
+scan-budget-check: $(FLAT_BUILD)/func_SS.txt scripts/scan_budget.py
+	python3 scripts/scan_budget.py --tile $(SCAN_BUDGET_TILE) --flat $(FLAT_BUILD)/func_SS.txt
+.PHONY: scan-budget-check
+
+# The check of the check: the flat result with one chain end 1 ps below the
+# tile's slack has to be refused
+scan-budget-fault: $(FLAT_BUILD)/func_SS.txt scripts/scan_budget.py
+	mkdir -p $(flat_faults)
+	slack=$$(awk -F'\t' '$$1 == "slack" && $$2 == "max" && $$3 == "output setup" && $$6 == "scan_out[2]" { printf "%+.1f", $$5 * 1000 - 1 }' \
+	  $(SCAN_BUDGET_TILE)); test -n "$$slack"; \
+	awk -v slack="$$slack" '!done && / chain end tile_[0-9]+\/scan_out\[2\] / { sub(/[+-][0-9]+\.[0-9] ps/, slack " ps"); done = 1 } { print }' \
+	  $(FLAT_BUILD)/func_SS.txt > $(flat_faults)/scan_budget.txt
+	! python3 scripts/scan_budget.py --tile $(SCAN_BUDGET_TILE) --flat $(flat_faults)/scan_budget.txt > $(flat_faults)/scan_budget.log
+	grep -h 'scan_out\[2\].*MISS' $(flat_faults)/scan_budget.log
+	@echo "scan budget: the lowered flat slack is refused"
+.PHONY: scan-budget-fault

@@ -329,6 +329,20 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# Setup slack through every tile's clk_core chain ends, which the tile's own
+# scan_out budget must not exceed
+foreach tile $tiles {
+  foreach bit {0 1 2 3} {
+    set pin [get_pins "$tile/scan_out\[$bit\]"]
+    set path_end [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      error "flat: no setup path through $tile/scan_out\[$bit\]"
+    }
+    result [format "chain end %-18s %+7.1f ps  %s" "$tile/scan_out\[$bit\]" [picoseconds [$path_end slack]] \
+      [describe $path_end]]
+  }
+}
+
 # Insertion delay and skew of clk_core: the late arrivals at every
 # register's clock pin, the tiles' flops and the SRAMs included
 set kinds [dict create]

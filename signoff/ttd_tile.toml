@@ -83,8 +83,15 @@ output_ns = [0.0, 9.55]
 name = ["scan_in*"]
 input_ns = [0.0, 0.500]
 
+# The clk_core chain ends keep 200 ps from the last flop to the pin; the
+# rest of the cycle is the top's route to the chip's scan_out pins and their
+# budget. The ring chain's end keeps the 500 ps of its own period's share.
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["scan_out[4]"]
 output_ns = [0.0, 0.500]
 
 # The tile's ring busy flag is synchronized into clk_core before it gates the load
