@@ -58,19 +58,27 @@ $(SYNTH_REF) --top $(2) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(10
   -o $(1)/design/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
 $(if $(10),python3 flow/common/drop_ports.py $(4) $(1)/design/netlist.v $(10),cp $(4) $(1)/design/netlist.v)
 cp -r $(8) $(1)/design/stages
+$(call equiv_job,$(1),$(2),$(5),$(6),$(7),$(9))
+endef
+
+# The job of a proof and its run: $(1) work folder, which holds the reference,
+# its boxes, the netlist and the synthesis stages in design/, $(2) top,
+# $(3) Liberty files, $(4) clocks, $(5) inputs held, as name=value, $(6) the
+# exit status wanted, 0 unless given
+define equiv_job
 printf '%s\n' \
   "input_paths:" \
   "  - ['design/reference.v', 'design/reference.v.boxes']" \
   "  - ['design/netlist.v', 'design/reference.v.boxes']" \
   "verilog_design1_top: '$(2)'" \
   "verilog_design2_top: '$(2)'" \
-  "liberty_files: $(call quoted_list,$(5))" \
+  "liberty_files: $(call quoted_list,$(3))" \
   "mode: replace" \
   "control_rule: off" \
   "golden_x: free" \
   "coarse_cells: true" \
-  "clock: $(call quoted_list,$(6))" \
-  "constants: $(call held_map,$(7))" \
+  "clock: $(call quoted_list,$(4))" \
+  "constants: $(call held_map,$(5))" \
   "hints: ['design/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: 900" \
@@ -78,8 +86,26 @@ printf '%s\n' \
   "log_file: equiv.log" > $(1)/job.yaml
 cd $(1) && start=$$(date +%s); $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
   echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
-  grep -h 'Verdict' run.log; test $$status = $(if $(9),$(9),0)
+  grep -h 'Verdict' run.log; test $$status = $(if $(6),$(6),0)
 endef
+
+# Equivalence of two releases. The black boxes are shell words, so that a
+# list written by an earlier command can be given as $$(cat FILE). A box with
+# parameters is named by their values in the reference and the netlist alike.
+box_flags = --boxes-by-parameters $$(for box in $(1); do printf -- '--blackbox %s ' $$box; done)
+
+# Reference of one release: $(1) file, $(2) top, $(3) RTL files, $(4) Liberty
+# files, $(5) black boxes
+equiv_reference = $(SYNTH_REF) --top $(2) $(addprefix --lib ,$(4)) $(call box_flags,$(5)) --findings $(1).findings \
+  -o $(1) $(3) > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
+
+# Netlist of the other release for the proof, with its stages beside it:
+# $(1) netlist, $(2) top, $(3) RTL files, $(4) Liberty files, $(5) black boxes.
+# It is built for one period on every clock, with registers of their RTL
+# polarity, since only its function is compared.
+equiv_synth = mkdir -p $(dir $(1))stages && $(SYNTH) --top $(2) $(addprefix --lib ,$(4)) $(call box_flags,$(5)) \
+  --same-polarity --period 1000 --threads $(THREADS) --stages $(dir $(1))stages -o $(1) $(3) \
+  > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
 
 comma := ,
 empty :=
