@@ -77,6 +77,7 @@ include flow/reset.mk
 include flow/scan_sim.mk
 include flow/handoff.mk
 include flow/reset_layout.mk
+include flow/release_equiv.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
