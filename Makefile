@@ -78,6 +78,7 @@ include flow/scan_sim.mk
 include flow/handoff.mk
 include flow/reset_layout.mk
 include flow/release_equiv.mk
+include flow/power_split.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
