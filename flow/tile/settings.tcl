@@ -50,10 +50,12 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Clock tree
-# A tree of BUFx12 in LVT keeps the insertion delay low, which the top's own
-# tree has to match at every tile.
+# A root of BUFx12 in LVT keeps the insertion delay low, which the top's own
+# tree has to match at every tile. The tree builder sizes each buffer below
+# it to its load from BUFx4 to BUFx12: with BUFx12 throughout, the clock
+# buffers drew 1.58 mW of the tile's 14.69, and with the sizes 1.24 mW.
 set clock_root BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set cts_setup_margin 10
