@@ -157,3 +157,9 @@ reason = "scan chains are stitched by location in the layout, after the first gl
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Release 1.2 draws at most 14.7 mW a tile at TT on that window, 10% under
+# release 1.1's 16.35 mW
+[[goal]]
+figure = "power_mw"
+max = 14.7
