@@ -406,6 +406,47 @@ it. The 642 beam pins are packed into the east third, about 0.25 um a pin
 ``bsum_out`` pins. The band's M4 and M6 tracks, about 1,200 in 33 um, carry
 these 642 nets and the lanes that move east (est.).
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a later change can be made
+in metal only. Every island holds the same 17 cells, named
+``spare_r<row>_c<column>_<kind>_<index>`` with rows counted from the south and
+columns from the west (``spare_r1_c2_nand2_0``).
+
+=====  =======================  =====  ==============
+kind   cell                     count  inputs held by
+=====  =======================  =====  ==============
+sdfh   ``SDFHx1_ASAP7_75t_R``   2      tielo
+nand2  ``NAND2x1_ASAP7_75t_R``  2      tiehi
+nor2   ``NOR2x1_ASAP7_75t_R``   2      tielo
+inv    ``INVx1_ASAP7_75t_R``    2      tiehi
+aoi22  ``AOI22x1_ASAP7_75t_R``  1      tiehi
+oai22  ``OAI22x1_ASAP7_75t_R``  1      tielo
+oa21   ``OA21x2_ASAP7_75t_R``   1      tielo
+ao21   ``AO21x1_ASAP7_75t_R``   1      tiehi
+xor2   ``XOR2x2_ASAP7_75t_R``   1      tielo
+buf    ``BUFx4_ASAP7_75t_R``    2      tiehi
+tiehi  ``TIEHIx1_ASAP7_75t_R``  1
+tielo  ``TIELOx1_ASAP7_75t_R``  1
+=====  =======================  =====  ==============
+
+The inputs of a spare go to its own island's tie cells and its outputs stay
+open. The spare flops' clock, scan enable, scan input and data are all held
+low, which keeps them off the scan chains and the clock tree. The tile has 12 islands
+on a grid of four columns by three rows over its core. The top has 16 islands
+on a grid of eight columns by two rows over the strip, between the pin
+register fences and the lower tiles, where the feeders' and lanes' logic
+stands. They are placed after detailed placement, each cell on the free site
+nearest its island's grid point, and are then fixed and dont_touch, so no
+later stage moves, sizes or removes them. The floorplan check of the tile and
+the channel check of the top count every island and cell and fail on a spare
+flop that reaches anything but its island's tie cells.
+
+An island takes 7.776 um of sites in one row height, 2.10 um2. The tile's 12
+islands take 25.2 um2, 0.34% of its 7,399.6 um2 core, and count against the
+52% of placed utilization. The top's 16 islands take 33.6 um2.
+
 Power
 -----
 

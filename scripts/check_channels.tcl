@@ -6,6 +6,22 @@ set channel_limit 8.0
 set top_signal_layer M7
 set supply_layers {M8 M9}
 set element_share [expr {2.0 / 3.0}]
+set spare_rows 2
+set spare_columns 8
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_cells {
+  sdfh  SDFHx1_ASAP7_75t_R  2 low
+  nand2 NAND2x1_ASAP7_75t_R 2 high
+  nor2  NOR2x1_ASAP7_75t_R  2 low
+  inv   INVx1_ASAP7_75t_R   2 high
+  aoi22 AOI22x1_ASAP7_75t_R 1 high
+  oai22 OAI22x1_ASAP7_75t_R 1 low
+  oa21  OA21x2_ASAP7_75t_R  1 low
+  ao21  AO21x1_ASAP7_75t_R  1 high
+  xor2  XOR2x2_ASAP7_75t_R  1 low
+  buf   BUFx4_ASAP7_75t_R   2 high
+}
 set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED) eq "1"}]
 
 foreach lef $::env(FLOW_LEFS) {
@@ -536,13 +552,16 @@ foreach inst [$block getInsts] {
 check sram {$srams == 8} "$srams instances of $sram_master, not 8"
 
 # Routing layers
-# Scan: every flop of the top carries scan, and each of the top's own
-# chains ends on a scan flop, through buffers, inverters and delay cells
-# alone, at its scan_out port
+# Scan: every flop of the top's function carries scan, and each of the
+# top's own chains ends on a scan flop, through buffers, inverters and delay
+# cells alone, at its scan_out port
 set flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master]} {
     incr scan_flops
   }
@@ -550,7 +569,7 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-note "[expr {$flops - $scan_flops}] of $flops flops without scan"
+note "[expr {$flops - $scan_flops}] of $flops function flops without scan"
 check scan {$flops > 0 && $scan_flops == $flops} "[expr {$flops - $scan_flops}] of $flops flops carry no scan"
 for {set chain 5} {$chain <= 9} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -576,6 +595,28 @@ for {set chain 5} {$chain <= 9} {incr chain} {
   }
   check scan {$end ne ""} "scan_out\[$chain\] is not driven by a chain of scan flops"
 }
+
+# Spares: every island of the grid with its cells, clear of the tiles, the
+# SRAMs and the pin register fences, and the spare flops off the chains
+source scripts/spare_islands.tcl
+lassign [check_spare_islands $block $spare_rows $spare_columns $spare_cells $spare_tie_high $spare_tie_low] \
+  spare_misses spares
+incr checks
+foreach entry $spare_misses {
+  fail {*}$entry
+}
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER} && ![string match spare_* [$inst getName]]} {
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+note [format "spares: %d islands, %d cells, %.1f um2, %d flops, beside %d function cells of %.1f um2" \
+  [dict get $spares islands] [dict get $spares cells] [dict get $spares area] [dict get $spares flops] $cells $cell_area]
 
 # Signals stay on M1 to M7 and the supply mesh lies on M8 and M9.
 set supply_found [dict create]

@@ -39,11 +39,12 @@ if {abs($height / $height_step - round($height / $height_step)) > 1e-6} {
   miss "height is no multiple of $height_step um"
 }
 
-# Utilization of cells and taps over the core, at most the target once
-# repair is in
+# Utilization of cells, taps and spares over the core, at most the target
+# once repair is in
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
@@ -52,14 +53,21 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     miss "[$inst getName] is not placed"
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $size}]
+  } else {
+    set cell_area [expr {$cell_area + $size}]
+  }
 }
-set utilization [expr {$cell_area / $core_area}]
+set utilization [expr {($cell_area + $spare_area) / $core_area}]
 set least [expr {$core_utilization / (1 + $repair_growth) - 0.04}]
-puts [format "floorplan: utilization %.1f%%, between %.1f%% and %.1f%%" \
-  [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $core_utilization}]]
+puts [format "floorplan: utilization %.1f%% with the spares (cells and taps %.1f%%, spares %.2f%%), between %.1f%% and %.1f%%" \
+  [expr {100 * $utilization}] [expr {100 * $cell_area / $core_area}] [expr {100 * $spare_area / $core_area}] \
+  [expr {100 * $least}] [expr {100 * $core_utilization}]]
 if {$utilization < $least || $utilization > $core_utilization} {
-  miss [format "utilization %.1f%%" [expr {100 * $utilization}]]
+  miss [format "utilization %.1f%% with the spares, outside %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $core_utilization}]]
 }
 
 # Keep-outs: cells inside the core, pins clear of the corners
@@ -83,11 +91,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Scan flops: every flop of the tile carries scan
+# Scan flops: every flop of the function carries scan
 set flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^SDF} $master]} {
     incr scan_flops
     incr flops
@@ -96,9 +107,21 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr {$flops ? double($scan_flops) / $flops : 0.0}]
-puts [format "floorplan: %d of %d flops carry scan, %.2f%%" $scan_flops $flops [expr {100 * $share}]]
+puts [format "floorplan: %d of %d function flops carry scan, %.2f%%" $scan_flops $flops [expr {100 * $share}]]
 if {$flops == 0 || $share < $scan_share} {
   miss [format "scan flop share %.2f%%, %d flops without scan" [expr {100 * $share}] [expr {$flops - $scan_flops}]]
+}
+
+# Spare islands: every island of the grid with its cells, and the spare
+# flops off the chains
+source scripts/spare_islands.tcl
+lassign [check_spare_islands $block $spare_rows $spare_columns $spare_cells $spare_tie_high $spare_tie_low] \
+  spare_misses spares
+puts [format "floorplan: spares: %d islands, %d cells, %.1f um2, %d flops" [dict get $spares islands] \
+  [dict get $spares cells] [dict get $spares area] [dict get $spares flops]]
+foreach entry $spare_misses {
+  lassign $entry kind text
+  miss "[expr {$kind eq "spare_scan" ? "spare flop" : "spare"}] $text"
 }
 
 # Layers: M1 to M6 only

@@ -72,12 +72,13 @@ switch $::env(FLOW_FAULT) {
     }
   }
   slvt {
-    # Half of the logic cells in SLVT, the clock tree left as it is
+    # Half of the logic cells in SLVT, the clock tree and the spares left as
+    # they are
     read_lef $::env(FLOW_SLVT_LEF)
     set count 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {[string match clkbuf* [$inst getName]] || [regexp {^(SDF|ICG)} $name]} {
+      if {[string match clkbuf* [$inst getName]] || [string match spare_* [$inst getName]] || [regexp {^(SDF|ICG)} $name]} {
         continue
       }
       if {[incr count] % 2 == 0 && [regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL twin]} {
@@ -85,6 +86,55 @@ switch $::env(FLOW_FAULT) {
         if {$master ne "NULL"} {
           $inst swapMaster $master
         }
+      }
+    }
+  }
+  spare_island {
+    # The spare island of the south-west corner gone, with its tie nets. The
+    # spares and their nets are dont_touch, which has to go first.
+    set nets [lmap level {high low} {$block findNet spare_r0_c0_$level}]
+    foreach net $nets {
+      $net setDoNotTouch 0
+    }
+    foreach inst [$block getInsts] {
+      if {[string match spare_r0_c0_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  spare_chain {
+    # A spare flop's scan input moved onto the scan input net of a chain flop
+    set chain_net ""
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set chain_net [[$inst findITerm SI] getNet]
+        break
+      }
+    }
+    set spare [$block findInst spare_r1_c1_sdfh_0]
+    if {$chain_net eq "" || $spare eq "NULL"} {
+      error "faults: no chain flop or no spare flop to join"
+    }
+    $spare setDoNotTouch 0
+    [$block findNet spare_r1_c1_low] setDoNotTouch 0
+    set iterm [$spare findITerm SI]
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  crowded {
+    # Every scan flop of the function doubled in place under a new name,
+    # which takes the utilization well past its target
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[string match SDF* [$master getName]] && ![string match spare_* [$inst getName]]} {
+        set copy [odb::dbInst_create $block $master [$inst getName]_copy]
+        $copy setOrient [$inst getOrient]
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
       }
     }
   }

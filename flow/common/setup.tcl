@@ -72,13 +72,46 @@ proc read_constraints {} {
   source [flow_setting FLOW_PLATFORM]/setRC.tcl
 }
 
+# Unclocked register pins that a tie cell holds, such as the spare flops'
+# clock pins, are no gap: the list goes when every pin on it is tied.
+proc without_tied_clocks {text} {
+  set kept {}
+  set listed {}
+  set listing 0
+  foreach line [concat [split $text \n] [list ""]] {
+    if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      lappend listed $line
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+        -filter direction==output]
+      set tied [expr {[llength $drivers] == 1
+        && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+      if {!$tied} {
+        set untied 1
+      }
+      continue
+    }
+    if {$listing && $untied} {
+      lappend kept {*}$listed
+    }
+    set listing 0
+    if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      set listing 1
+      set untied 0
+      set listed [list $line]
+      continue
+    }
+    lappend kept $line
+  }
+  join [lrange $kept 0 end-1] \n
+}
+
 # Gaps in the constraints stop the stage too
 proc check_constraints {} {
   utl::redirectStringBegin
   check_setup -verbose
   set text [utl::redirectStringEnd]
   puts -nonewline $text
-  set text [without_library_notes $text]
+  set text [without_tied_clocks [without_library_notes $text]]
   if {[string trim $text] ne ""} {
     error "constraints leave gaps, see check_setup above"
   }

@@ -40,19 +40,26 @@ foreach clock [all_clocks] {
   figure "arrival spread $name" [expr {$latest - $earliest}] $spread_limit ps
 }
 
-# Hold buffers against the cell area, and the share of SLVT cells; taps and
-# fillers are no cells here
+# Hold buffers against the cell area, and the share of SLVT cells; taps,
+# fillers and spares are no cells here
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set area 0.0
 set hold_area 0.0
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $size}]
+    continue
+  }
   if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
     continue
   }
-  set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   set area [expr {$area + $size}]
   incr cells
   if {[string match $hold_buffer_pattern [$inst getName]]} {
@@ -62,7 +69,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr slvt
   }
 }
-puts [format "measure: %d cells, %.1f um2" $cells $area]
+puts [format "measure: %d cells, %.1f um2, and %d spares, %.1f um2" $cells $area $spares $spare_area]
 figure "hold buffer area" [expr {100 * $hold_area / $area}] $hold_area_limit %
 figure "SLVT cells" [expr {100.0 * $slvt / $cells}] $slvt_limit %
 

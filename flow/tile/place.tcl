@@ -1,4 +1,4 @@
-# Tile global placement, timing-driven, then port buffers, repair and legal places
+# Tile global placement, timing-driven, then port buffers, repair, legal places and spares
 
 source flow/common/setup.tcl
 source flow/tile/settings.tcl
@@ -24,6 +24,13 @@ repair_design
 repair_timing -setup
 
 detailed_placement
+
+# Spare islands, after the chains are stitched
+source flow/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+place_spare_islands [spare_grid [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $spare_rows $spare_columns] \
+  $spare_cells $spare_tie_high $spare_tie_low
+
 check_placement -verbose
 connect_supplies
 check_power_grid -net VDD

@@ -17,8 +17,8 @@ $(eval $(call stage_rules,tile,pdn,$(tile_build)/pins/$(tile_design).odb))
 $(eval $(call stage_rules,tile,scan,$(tile_build)/pdn/$(tile_design).odb))
 $(eval $(call stage_rules,tile,place,$(tile_build)/scan/$(tile_design).odb))
 
-# Placement stitches the scan chains with a script of its own
-$(tile_build)/place/inputs.sha: flow/tile/stitch.tcl
+# Placement stitches the scan chains and places the spares with scripts of its own
+$(tile_build)/place/inputs.sha: flow/tile/stitch.tcl flow/common/spares.tcl
 
 # Clock tree, routing and the final database, each a stage as above. From the
 # tree on, hold is repaired and reported at the fast corner as well.
@@ -147,7 +147,7 @@ $(tile_routed_views)/$(tile_design)_%.lib: $(tile_final).odb $(tile_routed_views
 	$(call run_pnr,flow/common/timing_view.tcl,$(@D)/timing_$*.log)
 
 # Floorplan targets held on the placed tile
-tile-check: $(tile_place).odb scripts/check_floorplan.tcl
+tile-check: $(tile_place).odb scripts/check_floorplan.tcl scripts/spare_islands.tcl
 	FLOW_DEF=$(tile_place).def FLOW_LEFS="$(tile_lefs)" \
 	$(call run_pnr,scripts/check_floorplan.tcl,$(tile_build)/place/check_floorplan.log)
 	@grep -h 'floorplan:' $(tile_build)/place/check_floorplan.log
@@ -174,14 +174,16 @@ tile-early: $(tile_place).odb
 .PHONY: tile-early
 
 # Known faults, each of which the placement stage, the floorplan check or the
-# equivalence check has to refuse with its own message
+# equivalence check has to refuse with its own message. Three of them are a
+# missing spare island, a spare flop on a chain and a core past its
+# utilization.
 tile_faults = build/flow_tile/faults
 tile_scan = $(tile_build)/scan/$(tile_design).odb
 tile_place_run = $(PNR) -log $(tile_faults)/$(1).log flow/tile/place.tcl > /dev/null 2>&1
 tile_check_run = FLOW_DEF=$(tile_faults)/$(1).def FLOW_LEFS="$(tile_lefs)" \
   $(PNR) -log $(tile_faults)/$(1).log scripts/check_floorplan.tcl > /dev/null 2>&1
 refused = grep -q -- '$(2)' $(tile_faults)/$(1).log && echo "$(1): refused"
-tile-faults: $(tile_scan) $(tile_place).odb flow/common/faults.tcl scripts/check_floorplan.tcl
+tile-faults: $(tile_scan) $(tile_place).odb flow/common/faults.tcl scripts/check_floorplan.tcl scripts/spare_islands.tcl
 	rm -rf $(tile_faults) && mkdir -p $(tile_faults)
 	{ cat $(tile_sdc); echo 'set_false_path -to [get_ports no_such_port]'; } > $(tile_faults)/unmatched.sdc
 	! $(call stage_env,tile,$(tile_scan),$(tile_faults),$(tile_faults)/unmatched.sdc) $(call tile_place_run,unmatched)
@@ -210,6 +212,18 @@ tile-faults: $(tile_scan) $(tile_place).odb flow/common/faults.tcl scripts/check
 	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/plain_flop_fault.log)
 	! $(call tile_check_run,plain_flop)
 	$(call refused,plain_flop,MISS scan flop share)
+	FLOW_FAULT=spare_island FLOW_INPUT=$(tile_place).odb FLOW_OUTPUT=$(tile_faults)/spare_island.def \
+	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/spare_island_fault.log)
+	! $(call tile_check_run,spare_island)
+	$(call refused,spare_island,MISS spare island r0_c0 is missing)
+	FLOW_FAULT=spare_chain FLOW_INPUT=$(tile_place).odb FLOW_OUTPUT=$(tile_faults)/spare_chain.def \
+	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/spare_chain_fault.log)
+	! $(call tile_check_run,spare_chain)
+	$(call refused,spare_chain,MISS spare flop spare_r1_c1_sdfh_0/SI reaches)
+	FLOW_FAULT=crowded FLOW_INPUT=$(tile_place).odb FLOW_OUTPUT=$(tile_faults)/crowded.def \
+	$(call run_pnr,flow/common/faults.tcl,$(tile_faults)/crowded_fault.log)
+	! $(call tile_check_run,crowded)
+	$(call refused,crowded,MISS utilization [0-9.]*% with the spares)
 	awk '!done && /^ *BUFx[0-9a-z]+_ASAP7_75t_[LR] output[0-9]+ / { sub(/BUFx[0-9a-z]+_/, "INVx2_"); done = 1 } { print }' \
 	  $(tile_place).v > $(tile_faults)/inverted_output.v
 	$(call run_equiv,$(realpath build)/flow_tile/faults/equiv,$(tile_design),$(abspath $(tile_rtl)),$(abspath $(tile_faults)/inverted_output.v),$(tile_libs),clk_core ring_clk,scan_en=0,$(tile_build)/synth/stages,1,scan_out)

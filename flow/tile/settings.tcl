@@ -49,6 +49,28 @@ set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# Spares
+# Twelve islands of 17 cells for metal-only changes, four columns by three
+# rows over the core. Each entry gives a name, a master, a count and the tie
+# cell that holds its inputs. The spare flops' inputs, the clock included,
+# are held low to keep them off the chains and the clock tree.
+set spare_rows 3
+set spare_columns 4
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_cells {
+  sdfh  SDFHx1_ASAP7_75t_R  2 low
+  nand2 NAND2x1_ASAP7_75t_R 2 high
+  nor2  NOR2x1_ASAP7_75t_R  2 low
+  inv   INVx1_ASAP7_75t_R   2 high
+  aoi22 AOI22x1_ASAP7_75t_R 1 high
+  oai22 OAI22x1_ASAP7_75t_R 1 low
+  oa21  OA21x2_ASAP7_75t_R  1 low
+  ao21  AO21x1_ASAP7_75t_R  1 high
+  xor2  XOR2x2_ASAP7_75t_R  1 low
+  buf   BUFx4_ASAP7_75t_R   2 high
+}
+
 # Clock tree
 # A root of BUFx12 in LVT keeps the insertion delay low, which the top's own
 # tree has to match at every tile. The tree builder sizes each buffer below

@@ -193,6 +193,30 @@ switch $fault {
       }
     }
   }
+  island {
+    # The spare island at the east end of the upper row gone, with its tie nets
+    foreach inst [$block getInsts] {
+      if {[string match spare_r1_c7_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach level {high low} {
+      odb::dbNet_destroy [$block findNet spare_r1_c7_$level]
+    }
+  }
+  chained {
+    # A spare flop's scan input on the scan input net of one of the top's
+    # chain flops
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set chain_net [[$inst findITerm SI] getNet]
+        break
+      }
+    }
+    set iterm [[$block findInst spare_r0_c3_sdfh_1] findITerm SI]
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
   routed -
   jog -
   late {

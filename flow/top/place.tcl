@@ -157,6 +157,27 @@ set left [strengthen_drivers [concat $chains $medium] $dont_use $sizing_rounds]
 if {[llength $left]} {
   puts "place: [llength $left] pins of long nets over their limits: [lrange $left 0 9]"
 }
+
+# Spare islands in the strip, above the pin register fences and below the
+# lower tiles
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set fence_top [$core yMin]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set fence_top [expr {max($fence_top, [$box yMax])}]
+  }
+}
+set tile_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+place_spare_islands [spare_grid [list [$core xMin] $fence_top [$core xMax] $tile_bottom] $spare_rows $spare_columns] \
+  $spare_cells $spare_tie_high $spare_tie_low
+
 check_placement -verbose
 connect_supplies
 foreach net {VDD VSS} {

@@ -44,9 +44,10 @@ $(eval $(call stage_rules,top,pdn,$(top_build)/floorplan/$(top_design).odb))
 $(eval $(call stage_rules,top,scan,$(top_build)/pdn/$(top_design).odb))
 $(eval $(call stage_rules,top,place,$(top_build)/scan/$(top_design).odb))
 
-# Placement stitches the top's own scan chains and plans the repeaters of
-# the long links with scripts of its own
-$(top_build)/place/inputs.sha: flow/top/stitch.tcl flow/top/fences.tcl flow/top/repeaters.tcl $(PNR_HOOKS)
+# Placement stitches the top's own scan chains, plans the repeaters of the
+# long links and places the spares with scripts of its own
+$(top_build)/place/inputs.sha: flow/top/stitch.tcl flow/top/fences.tcl flow/top/repeaters.tcl flow/common/spares.tcl \
+  $(PNR_HOOKS)
 
 # Clock trees, routing and the final database, each a stage as above. From
 # the trees on, hold is repaired and reported at the fast corner as well.
@@ -61,7 +62,7 @@ $(foreach stage,cts route final,$(top_build)/$(stage)/$(top_design).odb): privat
   $(top_fast_libs) $(top_clock_fast_libs)
 
 # Aligned channel pins and the top's floorplan targets, on the placed top
-top-check: $(top_place).odb scripts/check_channels.tcl
+top-check: $(top_place).odb scripts/check_channels.tcl scripts/spare_islands.tcl
 	FLOW_DEF=$(top_place).def FLOW_LEFS="$(top_lefs)" \
 	$(call run_pnr,scripts/check_channels.tcl,$(top_build)/place/check_channels.log)
 	@grep -h 'channels:' $(top_build)/place/check_channels.log
@@ -69,7 +70,7 @@ top-check: $(top_place).odb scripts/check_channels.tcl
 
 # The same on the routed top, where every channel-crossing net has to run
 # straight between its facing pins on one track
-top-check-routed: $(top_build)/final/$(top_design).odb scripts/check_channels.tcl
+top-check-routed: $(top_build)/final/$(top_design).odb scripts/check_channels.tcl scripts/spare_islands.tcl
 	FLOW_ROUTED=1 FLOW_DEF=$(top_build)/final/$(top_design).def FLOW_LEFS="$(top_lefs)" \
 	$(call run_pnr,scripts/check_channels.tcl,$(top_build)/final/check_channels.log)
 	@grep -h 'channels:' $(top_build)/final/check_channels.log
@@ -92,11 +93,12 @@ $(top_build)/place/top_place.png: $(top_place).odb flow/top/image.tcl
 	  || { tail -n 20 $(top_build)/place/image.log; exit 1; }
 
 # Known faults, each of which the channel check has to refuse with its own
-# message; the routed stand-in without a fault has to pass
+# message, among them a missing spare island and a spare flop on a chain;
+# the routed stand-in without a fault has to pass
 top_faults = build/flow_top/faults
 top_fault_list = channel:channel mirror:orientation shift:aligned sram:sram pins:south_order mesh:supply \
-  jog:straight late:arrival plain:scan
-top-faults: $(top_place).odb flow/top/faults.tcl scripts/check_channels.tcl
+  jog:straight late:arrival plain:scan island:spares chained:spare_scan
+top-faults: $(top_place).odb flow/top/faults.tcl scripts/check_channels.tcl scripts/spare_islands.tcl
 	rm -rf $(top_faults) && mkdir -p $(top_faults)
 	for pair in routed:PASS $(top_fault_list); do \
 	  fault=$${pair%%:*}; says=$${pair#*:}; \

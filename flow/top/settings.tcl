@@ -64,6 +64,27 @@ set setup_margin 10
 set core_setup_uncertainty 30
 set tile_capture_margin 60
 
+# Spares
+# Sixteen islands of 17 cells for metal-only changes, eight columns by two
+# rows over the strip between the pin register fences and the lower tiles,
+# where the feeders' and lanes' logic stands. The cells are the tile's.
+set spare_rows 2
+set spare_columns 8
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_cells {
+  sdfh  SDFHx1_ASAP7_75t_R  2 low
+  nand2 NAND2x1_ASAP7_75t_R 2 high
+  nor2  NOR2x1_ASAP7_75t_R  2 low
+  inv   INVx1_ASAP7_75t_R   2 high
+  aoi22 AOI22x1_ASAP7_75t_R 1 high
+  oai22 OAI22x1_ASAP7_75t_R 1 low
+  oa21  OA21x2_ASAP7_75t_R  1 low
+  ao21  AO21x1_ASAP7_75t_R  1 high
+  xor2  XOR2x2_ASAP7_75t_R  1 low
+  buf   BUFx4_ASAP7_75t_R   2 high
+}
+
 # Long links
 set repeater_min_length 150
 set repeater_spacing 150
