@@ -213,8 +213,9 @@ foreach domain {clk_core ring_clk} {
 }
 
 # Gaps in the constraints. The top leaves some scan inputs unconnected,
-# which shows as unconstrained ports that drive nothing; they pass.
-set text [captured {check_setup -verbose}]
+# which shows as unconstrained ports that drive nothing; they pass. So do
+# the spare flops' clock pins, which tie cells hold.
+set text [without_tied_clocks [captured {check_setup -verbose}]]
 set gaps {}
 set heading ""
 foreach line [split $text \n] {
