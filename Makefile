@@ -106,8 +106,9 @@ ci: $(CI_TARGETS)
 # project's own checks of the routed layouts, and the hand-off views. The
 # tile's run must be in place before the top's, whose levels check reads it,
 # and each step runs on its own so that no two of them rebuild a stage at once.
-SIGNOFF_CHECKS = top-check-routed top-flat tile-scan-sim top-scan-sim tile-cut-check reset-check \
-  reset-layout reset-layout-fault
+SIGNOFF_CHECKS = top-check-routed top-flat scan-budget-check scan-budget-fault tile-scan-sim top-scan-sim \
+  tile-cut-check reset-check reset-layout reset-layout-fault release-equiv release-equiv-fault top-power-placed \
+  power-split-tile power-split-top
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
