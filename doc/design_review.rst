@@ -257,3 +257,82 @@ ECO's own runs (E4) belong to release 1.1's build.
 The tile bench also runs ``scan`` and the chip bench ``refused_switch`` and
 ``scan_reset`` (scan shift, then the resets, a load and a switch), which no
 row above names.
+
+Release 1.2
+-----------
+
+Release 1.2 implements release 1.1's function again from RTL for less power
+and adds spare cells for metal-only changes. Its plan was reviewed in the same
+way before it was built, and rows P1 to P6 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - P1
+     - With the ECO configurations gone, the level configurations would run
+       only release 1.0's 5 tile and 11 chip tests, and the tile's crossing
+       check would fail on the ready status gated by the contribution flag.
+     - high
+     - The fold (commit ``f7f7471``) carries release 1.1's bench runs and the
+       two crossing entries of the gated ready status into ``ttd_tile`` and
+       ``cuanza_ttd``.
+     - sign-off of the unchanged 1.1 function on layouts of the fold commit:
+       bench (8 tile runs, 12 chip runs), gate simulation, crossings and
+       equivalence at both levels (``runs/power.rst``, ``runs/release.rst``)
+     - passes
+   * - P2
+     - The floorplans sized the tile from its netlist's area, so a few square
+       micrometres more cells would add a row or a width step and push both
+       levels past their locked die areas.
+     - high
+     - Both dies are fixed inputs (tile 107.568 x 72.384 um with 260 rows,
+       top 483.624 x 229.770 um); the top's floorplan stops if the tile grid
+       does not fit.
+     - the tile's floorplan check fails above 52% of placed utilization with
+       the spares, seen to fail on a planted DEF at 72.6% (``make
+       tile-faults``)
+     - passes
+   * - P3
+     - Power recovery judged in the tile would size down the chain ends'
+       drivers, whose slack the chip's path from tile 7 to the ``scan_out``
+       pins needs (+14 ps flat against +311 ps in the tile in release 1.1).
+     - medium
+     - The tile's ``scan_out[3:0]`` budget is 800 ps, leaving 200 ps from the
+       last flop to the pin as on ``bsum_out``.
+     - ``make scan-budget-check`` (the tile's sign-off slack on each chain end
+       at most the flat slack through it) and ``make scan-budget-fault``
+     - passes
+   * - P4
+     - With every tile at 14.7 mW the chip draws 200.4 mW, not the 198 mW
+       first planned, and no lever of the top's own reaches the difference.
+     - medium
+     - The chip's goal is 200.4 mW. Registers gated on the sample phase or
+       re-encoded are listed by the equivalence between releases.
+     - sign-off's power check at both levels with the goals; ``make
+       release-equiv``
+     - see README
+   * - P5
+     - The top's VSS drop stays near 1.92% whatever the tiles draw, and a
+       re-placed top with spares along the pin band could pass the 2% share.
+     - medium
+     - No spare or new cell goes into the pin register rows, and the top's
+       power and drop are checked on the placed top as well. Straps are added
+       over the band if the drop passes 1.9%.
+     - ``make top-power-placed`` and sign-off's ``ir`` check
+     - see README
+   * - P6
+     - The kit has no scan flop with a reset, and the island first listed
+       held 17 cells, not 16.
+     - low
+     - SDFHx1 spares; a change that needs a reset builds it from the
+       island's gates. Islands of 17 cells, 204 a tile.
+     - the spare counts of the floorplan and channel checks, and the size
+       figures with the spares apart
+     - passes

@@ -205,6 +205,33 @@ chain      clock           flops   content
 9          ``ring_clk``    343     the top's own ring chain
 =========  ==============  ======  ==============================================
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry islands of spare cells for a change in
+metal only. Every island holds two SDFHx1, two each of NAND2x1, NOR2x1 and
+INVx1, one each of AOI22x1, OAI22x1, OA21x2, AO21x1 and XOR2x2, two BUFx4
+and a TIEHIx1 and TIELOx1 pair, all of the R flavour: 17 cells. Their inputs
+are held by the island's own tie cells and their outputs are open. The spare
+flops are off the scan chains and off the clock tree, and the kit has no
+scan flop with a reset, so a change that needs one builds the reset from the
+island's gates.
+
+=======  =======  ===============================================  =========
+level    islands  where                                            cells
+=======  =======  ===============================================  =========
+tile     12       a grid of four columns by three rows over the    204
+                  core, in every tile instance
+top      16       a grid of eight columns by two rows over the     272
+                  strip between the pin register rows and the
+                  lower tiles, among the feeders and lanes
+=======  =======  ===============================================  =========
+
+Cells are named ``spare_r<row>_c<column>_<kind>_<index>``, rows from the south
+and columns from the west (``spare_r1_c2_nand2_0``). None stands in the pin
+register rows. They are fixed from placement on and sit in the same place in
+every later database, the hand-off's included.
+
 Latencies
 ---------
 

@@ -126,8 +126,8 @@ unit            content
 ==============  ============================================================
 feed input      four element samples and a valid per sample period, from the feeder below
 interpolators   three 4-tap phase filters per element, with I on the even and Q on the odd cycle, so 12 filter datapaths
-window          ``4W`` taps of 20 bits per element, loaded once per sample period under a clock gate
-crossbar        32 selectors (4 elements x 8 beams), each ``4W``:1 of 20 bits, beams 0-7 on even words and 8-15 on odd words
+window          ``W`` slots of four taps of 20 bits per element, one slot written per sample period under its own clock gate, and a newest pointer
+crossbar        32 selectors (4 elements x 8 beams), each ``4W``:1 of 20 bits, beams 0-7 on even words and 8-15 on odd words, each entry turned into a slot by the newest pointer
 beam adders     per slot, the four picked taps reduced to a sum and a carry word (a 12-bit partial sum in carry-save form) one cycle ahead, then the add of both onto the incoming sum
 delay matrix    a shadow bank (the tile's ring segment, ``ring_clk``) and an active bank (``clk_core``) of 64 entries of 5 bits
 ==============  ============================================================
@@ -135,6 +135,18 @@ delay matrix    a shadow bank (the tile's ring segment, ``ring_clk``) and an act
 The crossbar is the largest unit. Each of its 640 bit selectors is a ``4W``:1
 multiplexer (24:1 at ``W`` = 6), about 14,700 two-input multiplexers in all
 (est.).
+
+Since release 1.2 the window is a ring of ``W`` slots per element instead of
+a shift register. A window load writes the new sample's four taps into the
+slot after the newest one and moves the newest pointer there, so one slot in
+``W`` is clocked per sample and the rest keep their values. A matrix entry
+still names a tap by its depth ``d`` in samples and its phase, and the
+crossbar finds depth ``d`` in slot ``newest - d`` (modulo ``W``). It forms the
+slot of both entries of a selector (beams ``s`` and ``s + 8``) from the
+registers alone, and the late ``odd`` bit then picks one of them, as it picked
+one of the two entries before. A core reset sets the pointer to the last slot,
+so the first load after it fills slot 0; until the window is full again the
+partial sums are zero, as before.
 
 The tile takes its crossbar half from the ``odd`` bit of the word at its own
 input, not from a chip-wide phase. The window and the active matrix load only
@@ -241,8 +253,9 @@ clock         pin   ``func``    ``shift``    domain
 The two clocks are asynchronous. In mode ``func`` ``scan_en`` is 0. In mode
 ``shift`` ``scan_en`` is 1 and the tester drives both clock pins at 100 MHz.
 There is no clock multiplexer. Clock gates are the kit's ICG behind the wrapper
-``clock_gate``, with the test enable tied to ``scan_en``. The window, the feed
-registers and the active matrix are gated.
+``clock_gate``, with the test enable tied to ``scan_en``. The window (one gate
+per slot and element), the interpolator taps, the feed registers and the
+active matrix are gated.
 
 ASAP7's scan flops have no asynchronous reset, so every flop resets
 synchronously. ``rst_n`` and ``ring_rst_n`` are synchronized in their own
@@ -459,6 +472,13 @@ pairs over the die (est.). The top's power sources in the IR analysis follow
 that array. The static IR drop limit of 3% per rail is split as 1% for the
 tile and 2% for the top, since the drops add. Each SRAM is counted at 4 mW.
 
+Release 1.2 draws 14.7 mW a tile at most and 200.4 mW for the chip at TT on
+the mission window, against release 1.1's 16.35 mW and 213.6 mW. The chip's
+figure is eight tiles at the tile's goal with the SRAMs (55.45 mW) and the
+top's own cells (27.36 mW) as in release 1.1. Sign-off's power check on the
+release build gives the measured figures, in the README and the release
+record.
+
 Clock structure
 ---------------
 
@@ -514,3 +534,9 @@ random starts). From here on an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit. A change asked for as
 an ECO leaves the frozen RTL as it is and comes as a patch with its own
 sign-off configuration.
+
+Release 1.1's change was folded into the source at commit ``f7f7471``. Release
+1.2 changes the tile's window and crossbar for power (commit ``5442757``,
+asked for by the power split in the power record); every port, latency and
+the held benches are unchanged, and ``make release-equiv`` proves the rest of
+both levels equal to release 1.1's RTL.
