@@ -4,9 +4,14 @@ include = ["signoff/cuanza_ttd.limits.toml", "signoff/cuanza_ttd.power.toml"]
 design = "designs/cuanza_ttd.json"
 patience = 3
 
+# The layout judged: the final one, or the placed top for the power and
+# drop check that each placement gets (-D top_stage=place)
+[vars]
+top_stage = "final"
+
 [files]
 synth = "build/cuanza_ttd/synth/cuanza_ttd.v"
-def = "build/cuanza_ttd/final/cuanza_ttd.def"
+def = "build/cuanza_ttd/$top_stage/cuanza_ttd.def"
 gds = "build/cuanza_ttd/final/cuanza_ttd.gds"
 
 [[mode]]
@@ -81,3 +86,9 @@ reason = "scan chains are stitched in the layout"
 workload = "test=workload +ring_period_ns=20"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Release 1.2: eight tiles at their goal of 14.7 mW with the SRAMs (55.45 mW)
+# and the top's own cells (27.36 mW) as in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 200.4
