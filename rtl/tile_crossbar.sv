@@ -20,7 +20,9 @@ module tile_crossbar
 
   localparam int DEPTH_WIDTH = SELECT_WIDTH - 2;
 
-  // Slot and phase of a matrix entry, and whether it lies inside the window
+  // Slot and phase of a matrix entry, and whether it lies inside the window.
+  // A pointer past the last slot, which no reset leaves, selects zero rather
+  // than a tap that does not exist.
   function automatic logic [SELECT_WIDTH:0] place(logic [SLOT_WIDTH-1:0] newest_slot,
                                                   logic [SELECT_WIDTH-1:0] entry);
     logic [DEPTH_WIDTH-1:0] depth;
@@ -32,7 +34,8 @@ module tile_crossbar
     end else begin
       slot = {1'b0, newest_slot} + (SLOT_WIDTH+1)'(WINDOW_DEPTH) - (SLOT_WIDTH+1)'(depth);
     end
-    return {entry < SELECT_WIDTH'(TAP_COUNT), SELECT_WIDTH'(PHASES * slot) + SELECT_WIDTH'(entry[1:0])};
+    return {entry < SELECT_WIDTH'(TAP_COUNT) && slot < (SLOT_WIDTH+1)'(WINDOW_DEPTH),
+            SELECT_WIDTH'(PHASES * slot) + SELECT_WIDTH'(entry[1:0])};
   endfunction
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
