@@ -4,19 +4,19 @@ cuanza_ttd,bench_elem_latency_cycles,16
 cuanza_ttd,bench_pairs_per_cycle,256
 cuanza_ttd,bench_power_from_ns,7678
 cuanza_ttd,bench_power_to_ns,19678
-cuanza_ttd,cell_area_um2,5921.11
+cuanza_ttd,cell_area_um2,5940.34
 cuanza_ttd,core_area_um2,109196
 cuanza_ttd,die_area_um2,111122
 cuanza_ttd,excepted_endpoints,1208
 cuanza_ttd,exceptions,7
-cuanza_ttd,hold_slack_ns,0.005704
+cuanza_ttd,hold_slack_ns,0.00813
 cuanza_ttd,max_delays_ns,1
 cuanza_ttd,period_ns,1
-cuanza_ttd,power_mw,213.552
-cuanza_ttd,setup_slack_ns,0.045305
-cuanza_ttd,synth_cells,23032
-cuanza_ttd,timed_endpoints,50456
-cuanza_ttd,wire_length_um,690063
+cuanza_ttd,power_mw,195.329
+cuanza_ttd,setup_slack_ns,0.0554
+cuanza_ttd,synth_cells,23056
+cuanza_ttd,timed_endpoints,50250
+cuanza_ttd,wire_length_um,686121
 cuanza_ttd_eco,bench_bsum_latency_cycles,20
 cuanza_ttd_eco,bench_elem_latency_cycles,16
 cuanza_ttd_eco,bench_pairs_per_cycle,256
@@ -46,11 +46,11 @@ ttd_tile,exceptions,5
 ttd_tile,hold_slack_ns,0.007606
 ttd_tile,max_delays_ns,1
 ttd_tile,period_ns,1
-ttd_tile,power_mw,16.3438
+ttd_tile,power_mw,14.113
 ttd_tile,setup_slack_ns,0.033634
-ttd_tile,synth_cells,21395
+ttd_tile,synth_cells,20173
 ttd_tile,timed_endpoints,18434
-ttd_tile,wire_length_um,178682
+ttd_tile,wire_length_um,190728
 ttd_tile_eco,bench_bsum_latency_cycles,2
 ttd_tile_eco,bench_power_from_ns,235531
 ttd_tile_eco,bench_power_to_ns,247550
