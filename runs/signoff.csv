@@ -48,9 +48,9 @@ ttd_tile,max_delays_ns,1
 ttd_tile,period_ns,1
 ttd_tile,power_mw,14.113
 ttd_tile,setup_slack_ns,0.033634
-ttd_tile,synth_cells,20173
+ttd_tile,synth_cells,20815
 ttd_tile,timed_endpoints,18434
-ttd_tile,wire_length_um,190728
+ttd_tile,wire_length_um,185069
 ttd_tile_eco,bench_bsum_latency_cycles,2
 ttd_tile_eco,bench_power_from_ns,235531
 ttd_tile_eco,bench_power_to_ns,247550
