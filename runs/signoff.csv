@@ -4,7 +4,7 @@ cuanza_ttd,bench_elem_latency_cycles,16
 cuanza_ttd,bench_pairs_per_cycle,256
 cuanza_ttd,bench_power_from_ns,7678
 cuanza_ttd,bench_power_to_ns,19678
-cuanza_ttd,cell_area_um2,5940.34
+cuanza_ttd,cell_area_um2,5921.39
 cuanza_ttd,core_area_um2,109196
 cuanza_ttd,die_area_um2,111122
 cuanza_ttd,excepted_endpoints,1208
@@ -14,9 +14,9 @@ cuanza_ttd,max_delays_ns,1
 cuanza_ttd,period_ns,1
 cuanza_ttd,power_mw,195.329
 cuanza_ttd,setup_slack_ns,0.0554
-cuanza_ttd,synth_cells,23056
+cuanza_ttd,synth_cells,23058
 cuanza_ttd,timed_endpoints,50250
-cuanza_ttd,wire_length_um,686121
+cuanza_ttd,wire_length_um,697009
 cuanza_ttd_eco,bench_bsum_latency_cycles,20
 cuanza_ttd_eco,bench_elem_latency_cycles,16
 cuanza_ttd_eco,bench_pairs_per_cycle,256
