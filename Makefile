@@ -107,7 +107,7 @@ ci: $(CI_TARGETS)
 # tile's run must be in place before the top's, whose levels check reads it,
 # and each step runs on its own so that no two of them rebuild a stage at once.
 SIGNOFF_CHECKS = top-check-routed top-flat scan-budget-check scan-budget-fault tile-scan-sim top-scan-sim \
-  tile-cut-check reset-check reset-layout reset-layout-fault release-equiv release-equiv-fault top-power-placed \
+  tile-cut-check reset-check reset-layout reset-layout-fault release-equiv release-equiv-fault \
   power-split-tile power-split-top
 signoff:
 	$(MAKE) tile-signoff

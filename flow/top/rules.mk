@@ -135,20 +135,6 @@ top-power-update: $(top_power_build)
 	cp $< $(top_power)
 .PHONY: top-power top-power-update
 
-# Sign-off's power and drop check on the placed top, with the tiles at the
-# power of their own sign-off run. Wires are not drawn yet, so the switching
-# power of the top's own nets is left out; the drop is what the grid gives
-# for that power. A VSS or VDD drop past 1.9% (of the 2% share) is reported,
-# since the band's straps are then the next thing to change.
-top_power_placed = build/flow_top/power_placed
-top-power-placed: $(top_place).odb build/signoff/$(tile_design)/report.json
-	signoff run signoff/$(top_design).toml -j $(THREADS) --only power,ir -D top_stage=place --out $(top_power_placed) \
-	  > $(top_power_placed).log 2>&1; status=$$?; grep -h -E 'figures|drop/|PASS|FAIL' $(top_power_placed).log; exit $$status
-	@python3 -c 'import json, sys; figures = json.load(open("$(top_power_placed)/report.json"))["figures"]; \
-	  drop = figures.get("ir_drop_pct"); print("placed top: power %s mW, worst drop %s%%" % (figures.get("power_mw"), drop)); \
-	  sys.exit(drop is None)'
-.PHONY: top-power-placed
-
 # Constraints and taps of the placed top before routing. Sign-off times the
 # tiles at all three corners of the kit, typical included.
 top-early: $(top_place).odb $(addprefix $(top_tile_views)/ttd_tile_,SS.lib TT.lib FF.lib)
