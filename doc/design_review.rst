@@ -317,16 +317,21 @@ way before it was built, and rows P1 to P6 are the faults found.
        re-encoded are listed by the equivalence between releases.
      - sign-off's power check at both levels with the goals; ``make
        release-equiv``
-     - see README
+     - passes
    * - P5
      - The top's VSS drop stays near 1.92% whatever the tiles draw, and a
        re-placed top with spares along the pin band could pass the 2% share.
      - medium
-     - No spare or new cell goes into the pin register rows, and the top's
-       power and drop are checked on the placed top as well. Straps are added
-       over the band if the drop passes 1.9%.
-     - ``make top-power-placed`` and sign-off's ``ir`` check
-     - see README
+     - No spare or new cell goes into the pin register rows (the channel
+       check fails on one), and straps are added over the band if the drop
+       passes 1.9%. It did not: the drop on VSS was 1.66% on the fold's top,
+       1.76% on the trial top and 1.81% on the release top, so no strap
+       was added.
+     - sign-off's ``ir`` check on every routed top of release 1.2. Sign-off's
+       power and drop checks need routed nets and stop on the placed top
+       ("extraction found no routed net"), so the check at placement is not
+       in place.
+     - open (placed top)
    * - P6
      - The kit has no scan flop with a reset, and the island first listed
        held 17 cells, not 16.

@@ -24,12 +24,12 @@ package and the bumps is outside this budget. Each of the eight SRAMs is
 counted at 4 mW on top of its Liberty power.
 
 On the mission window of the workload (every word valid, random samples,
-distinct delays and taps, a ring load running), the block draws 213.6 mW at
-TT, of which the eight tiles take 130.8 mW, the SRAMs 55.4 mW and the top's
-own cells 27.4 mW. The static drop is 1.55% on VDD and 1.92% on VSS at the
-top, both worst at the south pin band, and 0.61% and 0.68% inside a tile
-(``runs/power_window.rst``). These figures rest on the SRAM's typical-only
-model and are estimates.
+distinct delays and taps, a ring load running), release 1.2 draws 195.5 mW at
+TT, of which the eight tiles take 112.5 mW (14.07 mW each), the SRAMs
+55.4 mW and the top's own cells 27.6 mW. The static drop is 1.82% on VDD and 1.81% on VSS at
+the top, worst at the south pin band, and 0.64% and 0.77% inside a tile
+(``runs/release.rst``). Release 1.1 drew 213.6 mW. These figures rest on the
+SRAM's typical-only model and are estimates.
 
 Clocks
 ------
@@ -189,15 +189,16 @@ leaves every register, the active matrices and coarse delays too, in an
 arbitrary state, so the chip applies a core reset and a ring reset, and
 loads the ring again, before it returns to mission mode.
 
-The lengths below are those that the scan shift simulation of release 1.1's
-routed netlists traced and shifted. Release 1.1 adds the contribution flag of
-each tile at the end of the tile's core chain 3, so chip chain 3 is eight
-flops longer than in release 1.0 (8,144), and its length stays even.
+The lengths below are those that the scan shift simulation of release 1.2's
+routed netlists traced and shifted. The window's newest pointer adds three
+flops to each tile and the tile's chains are stitched again from the new
+placement, so chip chains 0 to 2 are eight flops longer than in release 1.1.
+The spare flops are on no chain.
 
 =========  ==============  ======  ==============================================
 chain      clock           flops   content
 =========  ==============  ======  ==============================================
-0 to 2     ``clk_core``    8,160   the tile's core chains 0 to 2, through tiles 0 to 7
+0 to 2     ``clk_core``    8,168   the tile's core chains 0 to 2, through tiles 0 to 7
 3          ``clk_core``    8,152   the tile's core chain 3, through tiles 0 to 7
 4          ``ring_clk``    2,616   the tile's ring chain, through tiles 0 to 7
 5 to 7     ``clk_core``    2,477   the top's own core chains
@@ -237,7 +238,7 @@ Latencies
 
 The bench measures these in its workload runs, and the hand-off target copies
 them from the sign-off reports of the same build into ``latencies.json``.
-Release 1.1 keeps every latency of release 1.0.
+Releases 1.1 and 1.2 keep every latency of release 1.0.
 
 =========================================  ======  ==================================
 figure                                     cycles  run

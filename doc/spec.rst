@@ -66,8 +66,11 @@ eight SRAMs). With eight tiles of 21,395 cells the chip holds
 8 x 21,395 + 23,032 = 194,192 cells. Both figures come from the synthesis of
 the frozen RTL in the build of commit ``ebd2821``. Layout adds the clock trees
 and repair buffers, and the run records give the routed counts. Release 1.1
-adds six cells to each routed tile by its ECO (the contribution flag, three
-gates and two scan buffers) and none to the top.
+added six cells to each routed tile by its ECO (the contribution flag, three
+gates and two scan buffers) and none to the top. In release 1.2 the top
+synthesizes to 23,058 cells of its own and the tile to 20,815, so the chip
+holds 8 x 20,815 + 23,058 = 189,578 cells at synthesis, with 8 x 204 + 272 =
+1,904 spare cells apart from them.
 
 ==============  ============================================================
 unit            content
@@ -119,7 +122,7 @@ add 5,530 cells, 2,838 of them flip-flops, and control takes 868.
 Tile
 ~~~~
 
-The tile was planned at about 25,000 cells at ``W`` = 4 (est.). The first synthesis gave 17,787 cells at ``W`` = 4, 20,028 at 5 and 21,617 at 6, so ``W`` = 6 comes nearest the estimate and is the depth we build. The synthesis of the frozen RTL in the build of commit ``ebd2821`` gives 21,395 cells at ``W`` = 6.
+The tile was planned at about 25,000 cells at ``W`` = 4 (est.). The first synthesis gave 17,787 cells at ``W`` = 4, 20,028 at 5 and 21,617 at 6, so ``W`` = 6 comes nearest the estimate and is the depth we build. The synthesis of the frozen RTL in the build of commit ``ebd2821`` gives 21,395 cells at ``W`` = 6. Release 1.2's RTL gives 20,815 cells at synthesis in its release build (commit ``ef030a7``), 23,826 routed, with the 204 spare cells apart.
 
 ==============  ============================================================
 unit            content

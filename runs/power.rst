@@ -132,6 +132,28 @@ global routes and after the tree alike, since its own full timing ended
 worse than it began, and C with recovery measured 14.231 mW, the same as C.
 The step was therefore left out of the flow.
 
+The release build
+-----------------
+
+The release build (commit ``ef030a7``, ``runs/release.rst``) carries every
+fix above and the spare islands. Its tile draws 14.067 mW and its chip
+195.5 mW, against goals of 14.7 and 200.4 mW::
+
+  class                  folded   release 1.2
+  clock tree buffers     1.945    1.236
+  clock gates            0.045    0.070
+  register clock pins    2.981    2.131
+  register data          2.950    2.454
+  logic cells            5.026    5.340
+  buffers and inverters  3.671    2.836
+  total                 16.618   14.067
+
+By unit, the window fell from 3.75 to 1.15 mW and the cascade, which now
+carries the crossbar's slot logic in its share, rose from 9.24 to 9.47 mW.
+The 24 spare flops and their islands draw nothing but leakage. The top's own
+cells draw 27.6 mW (27.02 mW on the fold's top) and the drop on VSS is
+1.81%, below the 1.9% at which straps over the pin band were to be added.
+
 What was not tried or not run
 -----------------------------
 

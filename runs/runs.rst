@@ -229,3 +229,54 @@ reached by that run.
      - none (the ECO's 13 nets)
      - 0 router markers, sign-off drc passes
      - tile 7,786.2 um2, top 111,122 um2 (outline goals met)
+   * - power (fold)
+     - both
+     - ``f7f7471``
+     - layouts of the folded source; whole tile sign-off, top power and drop
+     - +37.7 ps (tile, sign-off)
+     - 0
+     - +4.0 ps at FF (tile, sign-off)
+     - none
+     - tile drc passes
+     - tile 16.62 mW, top 215.38 mW; the split before any change
+   * - power (A)
+     - tile
+     - ``5b2cef9``
+     - routed; sign-off power and slack
+     - +45.0 ps
+     - 0
+     - +4.4 ps at FF
+     - none
+     - -
+     - circular window and scan_out budget: 14.69 mW
+   * - power (C)
+     - tile
+     - ``1a9943e``
+     - routed; sign-off power and slack
+     - +27.3 ps
+     - 0
+     - +7.4 ps at FF
+     - none
+     - -
+     - clock tree sized to its loads: 14.23 mW
+   * - power (B3, CB)
+     - tile
+     - ``1a9943e`` with recovery
+     - routed; sign-off power and slack
+     - +20.8 / +27.3 ps
+     - 0
+     - +4.8 / +7.8 ps at FF
+     - none
+     - -
+     - recovery: 14.32 mW on A's tree, 14.23 mW on C's (nothing recovered); dropped
+   * - trial (1.2)
+     - both
+     - ``e24bcad``
+     - both levels routed with spares; whole tile sign-off, top sign-off
+       without drc, gatesim and power, flat timing, scan budget
+     - tile +36.2 ps, top +55.4 ps, flat +30.8 ps
+     - 0
+     - tile +9.8 ps, top +8.1 ps, flat +10.1 ps at FF
+     - none
+     - tile drc passes
+     - tile 14.11 mW, top 195.33 mW; figures recorded in runs/signoff.csv
