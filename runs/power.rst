@@ -83,18 +83,54 @@ The levers named in the plan, against the split
 Fixes, each on one layout and one power run
 -------------------------------------------
 
-==============================================  =========  =========  =========  ========
-layout                                          tile mW    setup ps   hold ps    record
-==============================================  =========  =========  =========  ========
-folded source, ``f7f7471``                      16.618     +37.7      +4.0       P1 run
-circular window and scan_out budget (A)         14.687     +45.0      +4.4       A
-A, clock tree sized to its loads (C)            14.232     +27.3      +7.4       C
-A, recovery on global routes, margin 20 ps      not run    (nothing recovered, 174 hold buffers added)
-A, recovery on global routes, margin 5 ps       not run    (nothing recovered)
-A, recovery on global routes, margin 0 (B3)     14.320     +20.8      +4.8       B3
-C, recovery on global routes, margin 0          14.231     +27.3      +7.8       CB
-C, recovery after the clock tree, margin 0      not run    (nothing recovered)
-==============================================  =========  =========  =========  ========
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - tile mW
+     - setup ps
+     - hold ps
+     - note
+   * - folded source, ``f7f7471``
+     - 16.618
+     - +37.7
+     - +4.0
+     - P1 run
+   * - circular window and scan_out budget (A)
+     - 14.687
+     - +45.0
+     - +4.4
+     - 
+   * - A, clock tree sized to its loads (C)
+     - 14.232
+     - +27.3
+     - +7.4
+     - 
+   * - A, recovery on global routes, margin 20 ps
+     - not run
+     - 
+     - 
+     - nothing recovered, 174 hold buffers added
+   * - A, recovery on global routes, margin 5 ps
+     - not run
+     - 
+     - 
+     - nothing recovered
+   * - A, recovery on global routes, margin 0 (B3)
+     - 14.320
+     - +20.8
+     - +4.8
+     - 2,042 cells resized
+   * - C, recovery on global routes, margin 0 (CB)
+     - 14.231
+     - +27.3
+     - +7.8
+     - nothing recovered
+   * - C, recovery after the clock tree, margin 0
+     - not run
+     - 
+     - 
+     - nothing recovered
 
 Setup and hold are sign-off's worst slack over both modes and corners.
 

@@ -280,3 +280,13 @@ reached by that run.
      - none
      - tile drc passes
      - tile 14.11 mW, top 195.33 mW; figures recorded in runs/signoff.csv
+   * - release (1.2)
+     - both
+     - ``31b4524``
+     - clean clone: ``make signoff`` (after the record figures), release bars, hand-off views
+     - tile +39.9 ps, top +51.1 ps, flat +22.6 ps (sign-off, flat)
+     - 0
+     - tile +8.7 ps, top +8.6 ps, flat +8.9 ps at FF
+     - none
+     - 0 router markers, sign-off drc passes at both levels
+     - tile 14.07 mW, chip 195.5 mW; 50.7% placed with the spares
