@@ -3,7 +3,125 @@ Release builds
 
 Each release is built in one clean rebuild from a fresh clone of the
 repository, with ``build`` an empty link to a folder under ``/var/cache``.
-Release 1.1 is the current one; release 1.0's record follows it unchanged.
+Release 1.2 is the current one; the records of releases 1.1 and 1.0 follow
+it unchanged.
+
+Release 1.2: power recovery and spare cells
+-------------------------------------------
+
+Release 1.2 is built from commit ``31b4524``: release 1.1's function from
+RTL with the circular window, the sized clock tree, the ``scan_out`` budget,
+fixed outlines and spare islands (``runs/power.rst``).
+
+Commands::
+
+  git clone <repository> release12 && cd release12
+  ln -s /var/cache/cuanza/release12_build build
+  make signoff THREADS=10
+  signoff run signoff/ttd_tile.toml --release -j 4 --out build/release/ttd_tile
+  signoff run signoff/cuanza_ttd.toml --release -j 6 --out build/release/cuanza_ttd
+
+The clone was made at ``d65d68a``. Its first ``make signoff`` (21 minutes)
+built the tile from the RTL and passed every check of the tile's sign-off but
+``record``: the crossbar's guard (``e9f041c``) came after the trial figures
+were recorded and added 642 cells at synthesis. The tile's size and wire
+figures, and then the top's size, placement and wire figures of the top that
+``make top-gds THREADS=8`` laid out in the clone, were written by
+``--record`` with ``--only`` those checks (commits ``faa7bd7`` and
+``ef030a7``, which change only ``runs/signoff.csv``). The clone was pulled to
+``ef030a7`` and ``make signoff`` ran again on the same build, which rebuilt no
+stage: the whole sign-off of both levels passed, then the project's checks.
+During that run ``31b4524`` was pulled, which takes out the placed top's
+power target (sign-off's power check needs routed nets); the checks ran as
+sub-makes of that commit, and the chain stopped where it named the removed
+target, after every check but the power split. ``make power-split-tile
+power-split-top handoff`` then ran on the same build at ``31b4524``; the
+hand-off wrote 21 files from release 1.2's final databases with
+``manifest.json`` (SHA-256
+``64c80a1cec96b2e78c955a61ac0547549068000c630b8dc1efae5286889a2ea9``,
+commit ``31b4524``, clean). The
+tile's release run started at ``faa7bd7``, whose files differ from
+``31b4524`` only in the top's rows of ``runs/signoff.csv`` and the top's
+rules, and the top's at ``31b4524``.
+
+Verdicts
+~~~~~~~~
+
+From ``make signoff``::
+
+  SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cuanza_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  channels: spares: 16 islands, 272 cells, 33.6 um2, 32 flops, beside 30792 function cells of 5887.8 um2
+  channels: PASS: 472798 checks
+  flat: func SS setup overall                  +22.6 ps  ok   tile_4/feed.history[219]$_DFF_P_/QN to tile_4/interp.element[3].phase[1].filter.head[9]$_DFF_P_/D
+  flat: func FF hold  overall                   +8.9 ps  ok   tile_7/cascade.bsum_out_data[121]$_DFF_P_/QN to tile_7/window_bank.element[0].slot[2].fraction[24]$_DFF_P_/SI
+  flat: func SS clk_core insertion  497.9 ps  limit 595  ok
+  flat: func SS clk_core skew        30.3 ps  limit 100  ok
+  scan budget: scan_out[0] tile   +72.7 ps, flat  +113.8 ps (tile_7, worst of 8)  ok
+  scan budget: scan_out[1] tile   +73.2 ps, flat  +100.2 ps (tile_7, worst of 8)  ok
+  scan budget: scan_out[2] tile   +56.5 ps, flat  +120.5 ps (tile_7, worst of 8)  ok
+  scan budget: scan_out[3] tile   +65.8 ps, flat  +133.4 ps (tile_7, worst of 8)  ok
+  scan budget: scan_out[2] tile   +56.5 ps, flat   +55.5 ps (tile_0, worst of 8)  MISS   (the planted fault)
+  scan shift: 1221 shifts, seed 1, 0 of 5 chains failed
+  scan shift: 8368 shifts, seed 1, 0 of 10 chains failed
+  cut corners: 193612 V1 cuts, 0 corners under 30 nm
+  tile core reset, layout: pass
+  top ring reset, layout: pass
+  ttd_tile: 57 register buses outside the proof
+  cuanza_ttd: 0 register buses outside the proof
+  ttd_tile: proof exit 0 after 8 s
+  cuanza_ttd: proof exit 0 after 7 s
+  flipped cascade operator: refused
+
+The release bars::
+
+  ttd_tile    SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+              wall 36 minutes
+  cuanza_ttd  SIGNOFF PASS cuanza_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+              wall 72 minutes, beside the top's run of make signoff
+
+Figures
+~~~~~~~
+
+===================================  ==========================  ==========================
+figure                               ``ttd_tile``                ``cuanza_ttd``
+===================================  ==========================  ==========================
+setup slack, sign-off                +39.9 ps                    +51.1 ps
+hold slack, sign-off                 +8.7 ps                     +8.6 ps
+cells, synthesis                     20,815                      23,058
+spare cells                          204 in 12 islands           272 in 16 islands
+die area                             7,786.2 um2                 111,122 um2
+power, TT, mission window            14.07 mW (goal 14.7)        195.5 mW (goal 200.4)
+static IR drop, VDD / VSS            0.64% / 0.77% (limit 1%)    1.82% / 1.81% (limit 2%)
+clock insertion, spread (tile)       192.6 ps, 16.5 ps           497.9 ps, 30.3 ps (flat)
+hold buffers, SLVT (tile)            2.3% of cell area, 0%
+placed utilization (tile)            50.7% with the spares
+DRC, windows drawn                   0 markers, 36 of 88         0 markers, 226 of 1127
+mutants, all / control               30 of 30, 19 of 20          30 of 30, 18 of 20
+line and branch coverage             100%, 100%                  100%, 100%
+beam-sum latency                     2 cycles                    20 cycles
+element latency less the delay                                   16 cycles
+===================================  ==========================  ==========================
+
+The tile's insertion, spread, hold buffers and SLVT share come from ``make
+tile-measure`` on the final tile. Flat timing is our own extraction. The
+top's power counts each tile at the 14.07 mW of its own run and each SRAM at
+its Liberty power and the 4.0 mW of the limits; the top's own cells draw 27.6
+mW. Release 1.1 drew 16.35 mW a tile and 213.6 mW for the chip.
+
+Not checked or open
+~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's power and drop checks need routed nets, so the top's power and
+  drop were judged on every routed top of this work but not on the placed
+  one. The drop on VSS stayed under 1.9% (1.66%, 1.76% and 1.81% on the three
+  routed tops), so no strap was added over the pin band; VDD rose to 1.82% on
+  the release top.
+- The tile's mutant 98 and the top's mutants 91 and 99 survive, as before.
+- DRC ran on sampled windows at both levels.
+- The window and crossbar are checked only by the held benches; the rest of
+  both levels is proved equal to release 1.1's RTL.
+
 
 Release 1.1: the ECO on release 1.0
 -----------------------------------

@@ -4,8 +4,9 @@ include = ["signoff/cuanza_ttd.limits.toml", "signoff/cuanza_ttd.power.toml"]
 design = "designs/cuanza_ttd.json"
 patience = 3
 
-# The layout judged: the final one, or the placed top for the power and
-# drop check that each placement gets (-D top_stage=place)
+# The layout judged, the final one unless -D top_stage names another
+# stage. Sign-off's power and drop checks need routed nets, so they cannot
+# judge the placed top.
 [vars]
 top_stage = "final"
 
