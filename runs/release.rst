@@ -42,7 +42,10 @@ hand-off wrote 21 files from release 1.2's final databases with
 commit ``31b4524``, clean). The
 tile's release run started at ``faa7bd7``, whose files differ from
 ``31b4524`` only in the top's rows of ``runs/signoff.csv`` and the top's
-rules, and the top's at ``31b4524``.
+rules, and the top's at ``31b4524``. Once both release bars had passed,
+``--record`` with ``--only power,slack,size,routing,placement`` on the same
+build wrote the release's own figures of both levels into
+``runs/signoff.csv`` (commit ``caf6028``).
 
 Verdicts
 ~~~~~~~~
