@@ -190,6 +190,17 @@ The 24 spare flops and their islands draw nothing but leakage. The top's own
 cells draw 27.6 mW (27.02 mW on the fold's top) and the drop on VSS is
 1.81%, below the 1.9% at which straps over the pin band were to be added.
 
+The split itself
+----------------
+
+``scripts/power_split.py`` stops unless its classes add up to the run's
+total within 0.1%. It was seen to stop on broken copies of release 1.1's
+tile run: ``instances.tsv`` cut in mid-line ("cannot parse") and at a line's
+end (an instance of the netlist missing from the table), one clock buffer's
+power raised tenfold (the classes add up to 16.5494 mW against 16.3457),
+``report.json`` removed, and a tile run given as the top's. These were run
+by hand, and no make target plants them.
+
 What was not tried or not run
 -----------------------------
 
