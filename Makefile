@@ -79,6 +79,7 @@ include flow/handoff.mk
 include flow/reset_layout.mk
 include flow/release_equiv.mk
 include flow/power_split.mk
+include flow/placed_power.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -106,9 +107,11 @@ ci: $(CI_TARGETS)
 # project's own checks of the routed layouts, and the hand-off views. The
 # tile's run must be in place before the top's, whose levels check reads it,
 # and each step runs on its own so that no two of them rebuild a stage at once.
+# The top's tree stage has already waited for the power and drop check of the
+# placed top; the list shows its figures again and plants its fault.
 SIGNOFF_CHECKS = top-check-routed top-flat scan-budget-check scan-budget-fault tile-scan-sim top-scan-sim \
   tile-cut-check reset-check reset-layout reset-layout-fault release-equiv release-equiv-fault \
-  power-split-tile power-split-top
+  power-split-tile power-split-top top-power-placed top-power-placed-fault
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
