@@ -111,10 +111,11 @@ ci: $(CI_TARGETS)
 # placed top; the list shows its figures again and plants its fault.
 SIGNOFF_CHECKS = top-check-routed top-flat scan-budget-check scan-budget-fault tile-scan-sim top-scan-sim \
   tile-cut-check reset-check reset-layout reset-layout-fault release-equiv release-equiv-fault \
-  power-split-tile power-split-top top-power-placed top-power-placed-fault
+  power-split-tile power-split-top top-power-placed top-power-placed-fault tile-views-check tile-views-fault
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true
 	$(MAKE) handoff
+	$(MAKE) handoff-views-check
 .PHONY: signoff

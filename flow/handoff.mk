@@ -98,3 +98,9 @@ handoff: FORCE
 
 	python3 flow/handoff/manifest.py $(HANDOFF) --output $(HANDOFF)/manifest.json $(handoff_files)
 .PHONY: handoff
+
+# Corner order of the hand-off's timing views of both levels, as for the
+# tile's routed views (tile-views-check)
+handoff-views-check: FORCE
+	$(foreach design,$(tile_design) $(top_design),$(call views_check,$(HANDOFF)/$(design)) &&) true
+.PHONY: handoff-views-check

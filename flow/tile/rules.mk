@@ -146,6 +146,22 @@ $(tile_routed_views)/$(tile_design)_%.lib: $(tile_final).odb $(tile_routed_views
 	FLOW_LIBS="$(call corner_libs,$(tile_vt),$*)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUTPUT=$@ SIGNOFF_MODE=func \
 	$(call run_pnr,flow/common/timing_view.tcl,$(@D)/timing_$*.log)
 
+# Corner order of the routed tile's views, which the top is built and timed
+# with: each corner's view must carry that corner's delays, so every
+# clock-to-output arc has to fall by 5% or more from SS to TT and from TT to
+# FF (scripts/check_views.py). The fault gives the SS view as the FF one.
+views_check = python3 scripts/check_views.py $(foreach corner,SS TT FF,$(corner)=$(1)_$(corner).lib)
+tile-views-check: $(foreach corner,SS TT FF,$(tile_routed_views)/$(tile_design)_$(corner).lib) scripts/check_views.py
+	$(call views_check,$(tile_routed_views)/$(tile_design))
+tile-views-fault: $(foreach corner,SS TT,$(tile_routed_views)/$(tile_design)_$(corner).lib) scripts/check_views.py
+	@if python3 scripts/check_views.py $(foreach corner,SS TT,$(corner)=$(tile_routed_views)/$(tile_design)_$(corner).lib) \
+	  FF=$(tile_routed_views)/$(tile_design)_SS.lib > $(tile_routed_views)/views_fault.log 2>&1; then \
+	  echo "views check passed the SS view given as the FF one"; exit 1; fi
+	@grep -m 1 '^views: FAIL' $(tile_routed_views)/views_fault.log
+	@tail -n 1 $(tile_routed_views)/views_fault.log
+	@echo "views check failed on the planted fault, as it should"
+.PHONY: tile-views-check tile-views-fault
+
 # Floorplan targets held on the placed tile
 tile-check: $(tile_place).odb scripts/check_floorplan.tcl scripts/spare_islands.tcl
 	FLOW_DEF=$(tile_place).def FLOW_LEFS="$(tile_lefs)" \
