@@ -324,14 +324,18 @@ way before it was built, and rows P1 to P6 are the faults found.
      - medium
      - No spare or new cell goes into the pin register rows (the channel
        check fails on one), and straps are added over the band if the drop
-       passes 1.9%. It did not: the drop on VSS was 1.66% on the fold's top,
-       1.76% on the trial top and 1.81% on the release top, so no strap
-       was added.
-     - sign-off's ``ir`` check on every routed top of release 1.2. Sign-off's
-       power and drop checks need routed nets and stop on the placed top
-       ("extraction found no routed net"), so the check at placement is not
-       in place.
-     - open (placed top)
+       passes 1.9%. It did not: on the release 1.2 placed top the check
+       reads VSS 1.57% and VDD 1.60%, and sign-off's routed top reads VSS
+       1.81% and VDD 1.82% (1.66% and 1.76% on VSS on the fold's and the
+       trial's tops), so no strap was added.
+     - ``make top-power-placed`` on each placed top (the top's tree stage
+       waits for it): the chip bench's power workload on the placed netlist,
+       the top's power with each tile at its goal, and the drop of VDD and
+       VSS, failing past 1.9%; ``make top-power-placed-fault`` (VSS fed at
+       its west column only, refused at 36.42%); sign-off's ``ir`` check on
+       every routed top. Sign-off's own power and drop checks need routed
+       nets, so the check at placement is the project's own.
+     - passes
    * - P6
      - The kit has no scan flop with a reset, and the island first listed
        held 17 cells, not 16.

@@ -323,5 +323,10 @@ in them.
 
 Of these views, our own runs read the GDS files (both sign-off runs), the
 tile's LEF and Liberty (the top's layout and sign-off) and the netlists without
-supplies and the SPEF files (flat timing). The top's LEF and Liberty, the
-netlists with supplies and the flat SDC files are read by no run of ours.
+supplies and the SPEF files (flat timing). Each level's Liberty views are
+written one corner a session, and ``make handoff-views-check`` holds every
+clock-to-output arc of both levels' views to fall by 5% or more from SS to TT
+and from TT to FF (on release 1.2: tile 1,316 and top 1,328 delay tables, the
+fast view at most 0.815 of the typical one), so that no view carries another
+corner's delays. No run of ours times the chip with the top's Liberty or
+reads the top's LEF, the netlists with supplies or the flat SDC files.

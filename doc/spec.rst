@@ -474,6 +474,10 @@ feeds the block from a bump array with one VDD and one VSS bump in every
 pairs over the die (est.). The top's power sources in the IR analysis follow
 that array. The static IR drop limit of 3% per rail is split as 1% for the
 tile and 2% for the top, since the drops add. Each SRAM is counted at 4 mW.
+Each placed top is checked before its clock tree (``make
+top-power-placed``): with the tiles at their power goal and the top's
+activity simulated on the placed netlist, a drop past 1.9% on either rail
+calls for VSS straps over the pin band before the top goes on.
 
 Release 1.2 draws 14.7 mW a tile at most and 200.4 mW for the chip at TT on
 the mission window, against release 1.1's 16.35 mW and 213.6 mW. The chip's

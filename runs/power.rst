@@ -190,6 +190,44 @@ The 24 spare flops and their islands draw nothing but leakage. The top's own
 cells draw 27.6 mW (27.02 mW on the fold's top) and the drop on VSS is
 1.81%, below the 1.9% at which straps over the pin band were to be added.
 
+Power and drop of the placed top
+--------------------------------
+
+Sign-off's power and drop checks need routed nets, so each placed top gets
+the project's own check (``make top-power-placed``, finding P5 of the design
+review), and the top's tree stage waits for it. It runs the chip bench's
+power workload on the RTL for the start of the power window, then on the
+placed netlist with the tiles' RTL and the kit's cell models, and dumps the
+top level's nets from 100 ns before that start. The place-and-route tool
+reads that activity over the bench's window (61841 to 73841 ns), estimates
+the wires from the placement, takes each tile at its 14.7 mW goal and each
+SRAM with the 4.0 mW that the top's limits add, and solves VDD and VSS over
+the grid as built, fed at the feed points of the top's power sources. A drop
+of either net past 1.9% fails. On release 1.2's placed top, in the rebuild
+at ``af27c1d`` whose databases equal the release build's (``runs/release.rst``)::
+
+  placed power: activity from the simulation on 107913 of 110244 pins (97.9%)
+  placed power: own cells 21.91 mW, 8 macros with added power 55.45 mW, 8 tiles at 14.70 mW, total 194.97 mW
+  placed power: VDD worst drop 11.22 mV (1.60% of 0.70 V) at load_slew34335, VDD, M1, 308.6640, 2.9700, over 32476 pins
+  placed power: VSS worst drop 11.00 mV (1.57% of 0.70 V) at load_slew34301, VSS, M1, 299.7540, 2.7000, over 32476 pins
+  placed power: PASS
+
+Both worst nodes lie in the south pin band, as at sign-off. The routed top
+reads VSS 1.81% and VDD 1.82% at sign-off, 0.24 and 0.22 points more: the
+placed top has no clock trees and no repair buffers yet (its own cells draw
+21.91 mW against 27.6 mW routed), and its wires are estimated. A placed top
+near 1.7% can therefore still pass the 2% share once routed; sign-off's
+``ir`` check on the routed top stays the judge. The SRAMs' 55.45 mW agree
+with sign-off's figure for them (Liberty power and the limits' 4.0 mW each).
+
+``make top-power-placed-fault`` feeds VSS at its westmost bump column only
+(36 of 324 points), and the check fails on it: VSS 36.42%. The check also
+stops without the dump, without a time scale in the dump's header, and when
+under 95% of the pins take activity from the dump; reading the dump by pin
+names alone gave activity to 0.0% of the cells' pins, and the check refused
+that run. The whole check takes about 5 minutes, most of it the netlist
+simulation (3.5 minutes, a 467 MB dump).
+
 The split itself
 ----------------
 

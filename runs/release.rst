@@ -115,15 +115,74 @@ mW. Release 1.1 drew 16.35 mW a tile and 213.6 mW for the chip.
 Not checked or open
 ~~~~~~~~~~~~~~~~~~~
 
-- Sign-off's power and drop checks need routed nets, so the top's power and
-  drop were judged on every routed top of this work but not on the placed
+- Sign-off's power and drop checks need routed nets, so in this build the
+  top's power and drop were judged on every routed top but not on the placed
   one. The drop on VSS stayed under 1.9% (1.66%, 1.76% and 1.81% on the three
   routed tops), so no strap was added over the pin band; VDD rose to 1.82% on
-  the release top.
+  the release top. The project's own check of the placed top came with the
+  rebuild below.
 - The tile's mutant 98 and the top's mutants 91 and 99 survive, as before.
 - DRC ran on sampled windows at both levels.
 - The window and crossbar are checked only by the held benches; the rest of
   both levels is proved equal to release 1.1's RTL.
+
+
+Release 1.2 rebuilt with the placed top's power check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``af27c1d`` adds the power and drop check of the placed top (``make
+top-power-placed``, finding P5 of the design review), for which the top's
+tree stage waits, and its planted fault to ``make signoff``; the design and
+its layout scripts are release 1.2's. A fresh clone at ``af27c1d`` with an
+empty build ran::
+
+  make signoff THREADS=10
+
+in 81 minutes. It rebuilt both levels from the RTL to the same databases as
+release 1.2's build: the final DEF files of both levels, and 19 of the 21
+hand-off files, have the same SHA-256 as there, and the two GDS files differ
+only in the time stamps of their library and cell headers. Both sign-off
+runs passed with their record figures, the placed top's check ran before
+the top's tree, and every project check gave the figures of the release
+build::
+
+  SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  placed power: activity from the simulation on 107913 of 110244 pins (97.9%)
+  placed power: own cells 21.91 mW, 8 macros with added power 55.45 mW, 8 tiles at 14.70 mW, total 194.97 mW
+  placed power: VDD worst drop 11.22 mV (1.60% of 0.70 V) at load_slew34335, VDD, M1, 308.6640, 2.9700, over 32476 pins
+  placed power: VSS worst drop 11.00 mV (1.57% of 0.70 V) at load_slew34301, VSS, M1, 299.7540, 2.7000, over 32476 pins
+  placed power: PASS
+  SIGNOFF PASS cuanza_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  channels: PASS: 472798 checks
+  flat: func SS setup overall                  +22.6 ps  ok   tile_4/feed.history[219]$_DFF_P_/QN to tile_4/interp.element[3].phase[1].filter.head[9]$_DFF_P_/D
+  flat: func FF hold  overall                   +8.9 ps  ok   tile_7/cascade.bsum_out_data[121]$_DFF_P_/QN to tile_7/window_bank.element[0].slot[2].fraction[24]$_DFF_P_/SI
+  scan shift: 1221 shifts, seed 1, 0 of 5 chains failed
+  scan shift: 8368 shifts, seed 1, 0 of 10 chains failed
+  fault: VSS fed at 36 of 324 points
+  placed power: FAIL VSS drop 36.42% passes 1.90%
+  placed power check failed on the planted fault, as it should
+  manifest: 21 files, commit af27c1d721c867cb30809bdabedd6e9a4a8c2c87 (clean)
+
+The scan budget, cut corners, reset runs of the layouts with their fault and
+equivalence between releases with its fault printed the lines quoted above
+for the release build, but for the top's proof time (6 s against 7 s). The
+power split gave 14.067 mW for the tile and 195.516 mW for the chip, with the
+top's own cells at 27.58 mW. The clone was then pulled to
+``3fd00e2``, which adds the corner-order check of the timing views, and
+``make tile-views-check tile-views-fault handoff-views-check`` ran on the
+same build without rebuilding a stage::
+
+  views: TT against SS: 1316 arcs, largest ratio 0.736 (bsum_out_data/bsum_out_data[261] from clk_core, cell_fall: 176.79 against 240.21)
+  views: FF against TT: 1316 arcs, largest ratio 0.798 (bsum_out_data/bsum_out_data[261] from clk_core, cell_fall: 141.04 against 176.79)
+  views: PASS
+  views: FAIL 1316 arcs or lists out of order
+  views check failed on the planted fault, as it should
+  views: TT against SS: 1328 arcs, largest ratio 0.761 (scan_out/scan_out[0] from clk_core, cell_fall: 523.22 against 687.59)
+  views: FF against TT: 1328 arcs, largest ratio 0.815 (scan_out/scan_out[0] from clk_core, cell_fall: 426.65 against 523.22)
+  views: PASS
+
+(the tile's routed views, the planted fault, and the hand-off views of the
+tile, equal to the routed ones, and of the top).
 
 
 Release 1.1: the ECO on release 1.0

@@ -290,3 +290,15 @@ reached by that run.
      - none
      - 0 router markers, sign-off drc passes at both levels
      - tile 14.07 mW, chip 195.5 mW; 50.7% placed with the spares
+   * - rebuild (1.2)
+     - both
+     - ``af27c1d``, views check at ``3fd00e2``
+     - clean clone: ``make signoff`` with the placed top's power and drop
+       check before the top's tree; release bars; views check on the same
+       build
+     - tile +39.9 ps, top +51.1 ps, flat +22.6 ps (sign-off, flat)
+     - 0
+     - tile +8.7 ps, top +8.6 ps, flat +8.9 ps at FF
+     - none
+     - databases equal to release 1.2's (final DEF SHA-256 at both levels)
+     - placed top 194.97 mW with tiles at goal, drop VDD 1.60% / VSS 1.57%

@@ -1,8 +1,8 @@
 # Power and static supply drop of the placed top
 #
 # Finding P5 of the design review asks for the top's power and drop on each
-# placed top, before the tree and the routes, so that VSS straps over the south pin band
-# can be added while that is still cheap. Sign-off's power and drop checks
+# placed top, before the tree and the routes, so that VSS straps over the
+# south pin band can be added while that is still cheap. Sign-off's power and drop checks
 # need routed nets, so this check stands in for them on the placed top.
 #
 # What it counts:
