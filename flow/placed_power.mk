@@ -101,5 +101,16 @@ top-power-placed-fault: $(placed_power_dir)/placed_power.txt
 	@echo "placed power check failed on the planted fault, as it should"
 .PHONY: top-power-placed-fault
 
+# Pictures of each net's drop on the placed top (scripts/drop_map.py), from
+# the check's voltage files, on the die of the top's floorplan settings
+placed_power_die = $(shell sed -n 's/^set die_size {\(.*\)}$$/\1/p' flow/top/settings.tcl)
+top-power-placed-map: $(placed_power_dir)/placed_power.txt scripts/drop_map.py
+	@test -n "$(placed_power_die)" || { echo "placed power map: no die_size in flow/top/settings.tcl"; exit 1; }
+	python3 scripts/drop_map.py $(placed_power_dir)/VDD.voltage.csv --net-volts 0.7 --supply 0.7 \
+	  --die $(placed_power_die) --pixels 3 --out $(placed_power_dir)/VDD_drop.png
+	python3 scripts/drop_map.py $(placed_power_dir)/VSS.voltage.csv --net-volts 0 --supply 0.7 \
+	  --die $(placed_power_die) --pixels 3 --out $(placed_power_dir)/VSS_drop.png
+.PHONY: top-power-placed-map
+
 # Every placed top that goes on to its tree has passed the check
 $(top_build)/cts/$(top_design).odb: | $(placed_power_dir)/placed_power.txt

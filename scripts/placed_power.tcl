@@ -144,7 +144,7 @@ set failed {}
 set lines {}
 foreach net {VDD VSS} volts [list $supply 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $volts
-  set csv [file rootname $::env(FLOW_OUTPUT)]_$net.voltage.csv
+  set csv [file join [file dirname $::env(FLOW_OUTPUT)] $net.voltage.csv]
   file delete -force $csv
   analyze_power_grid -net $net -vsrc $::env(FLOW_SOURCES_$net) -voltage_file $csv
   if {![file readable $csv]} {
