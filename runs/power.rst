@@ -220,6 +220,17 @@ near 1.7% can therefore still pass the 2% share once routed; sign-off's
 ``ir`` check on the routed top stays the judge. The SRAMs' 55.45 mW agree
 with sign-off's figure for them (Liberty power and the limits' 4.0 mW each).
 
+.. figure:: pictures/top_place_vss_drop_1_2.png
+   :width: 600
+
+   The VSS drop of release 1.2's placed top, written by ``make
+   top-power-placed-map`` (``scripts/drop_map.py``) from the check's voltage
+   file in the rebuild at ``af27c1d``: the worst drop of the pins in each
+   2 um bin, from dark blue (none) to red (2%); the white square marks the
+   worst bin, 1.57% at (298, 2) um in the south pin band. The tiles and SRAMs
+   are blocks whose inside the check does not see, and bins without a pin of
+   the top's own cells stay black.
+
 ``make top-power-placed-fault`` feeds VSS at its westmost bump column only
 (36 of 324 points), and the check fails on it: VSS 36.42%. The check also
 stops without the dump, without a time scale in the dump's header, and when
