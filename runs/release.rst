@@ -184,6 +184,17 @@ same build without rebuilding a stage::
 (the tile's routed views, the planted fault, and the hand-off views of the
 tile, equal to the routed ones, and of the top).
 
+The release bars then ran on the same build, side by side (``signoff run
+--release``, tile with ``-j 5``, top with ``-j 8``)::
+
+  SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+              wall 41 minutes
+  SIGNOFF PASS cuanza_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+              wall 64 minutes
+
+The top's mutants 91 and 99 (``rtl/feeder.sv`` line 142) survive there, as
+in every earlier run.
+
 
 Release 1.1: the ECO on release 1.0
 -----------------------------------

@@ -294,8 +294,8 @@ reached by that run.
      - both
      - ``af27c1d``, views check at ``3fd00e2``
      - clean clone: ``make signoff`` with the placed top's power and drop
-       check before the top's tree; release bars; views check on the same
-       build
+       check before the top's tree; release bars pass at both levels; views
+       check on the same build
      - tile +39.9 ps, top +51.1 ps, flat +22.6 ps (sign-off, flat)
      - 0
      - tile +8.7 ps, top +8.6 ps, flat +8.9 ps at FF
