@@ -160,7 +160,7 @@ mW; the register clock pins and data fell by 0.22 mW more with the slower
 edges. Hold at sign-off rose from +4.4 to +7.4 ps and setup fell from +45 to
 +27 ps.
 
-Power recovery. laypnr's repair with ``-recover_power 100`` on the global
+Power recovery. The place-and-route tool's repair with ``-recover_power 100`` on the global
 routes resized cells only when it was given no setup margin. On A's tree it
 sized 2,042 cells (778 down, 810 to a higher threshold, 454 up) and saved
 0.37 mW, for 24 ps of setup. On C's tree it took back every change, at the
