@@ -196,6 +196,53 @@ The top's mutants 91 and 99 (``rtl/feeder.sv`` line 142) survive there, as
 in every earlier run.
 
 
+Release 1.2 rebuilt on a replaced build machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced by one on Debian 13 with the same tool
+versions (``tools/README.rst``). A fresh clone at ``62bbc8b``, which adds
+to ``3fd00e2`` the drop map of the placed top and records and changes no
+RTL, constraint or layout stage, ran with an empty build::
+
+  make signoff THREADS=10
+
+in 39 minutes (81 on the earlier machine). Both sign-off runs passed with
+the record figures of release 1.2 (tile 14.067 mW, setup +39.9 ps, hold
++8.7 ps; chip 195.52 mW, setup +51.1 ps, hold +8.6 ps), and every check of
+ours printed the lines quoted above for the rebuild at ``af27c1d``: the
+placed top's power and drop (97.9% of pins annotated, 194.97 mW, VDD 1.60%,
+VSS 1.57%, and the planted fault refused at VSS 36.42%), channels, flat
+timing (+22.6 ps setup at SS, +8.9 ps hold at FF), scan shift of both
+levels, cut corners, the reset runs of the layouts and equivalence between
+releases with their faults (the proofs took 6 s and 3 s), and the corner order of the routed and hand-off views with
+its fault::
+
+  SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cuanza_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  manifest: 21 files, commit 62bbc8ba9e59bc23520b6c1d6a6311f4da8bf927 (clean)
+
+The earlier machine's build folders went with it, so this build's files
+were not compared with release 1.2's byte for byte; its final DEF files
+have these SHA-256 sums, for a later rebuild to compare with::
+
+  3dc47af9bf92739f348f1d03e735c7db654411f36219ebb7f3cccff8a7d6fe1a  ttd_tile.def
+  9e46098f04dd0addedca04bfcfd8f5954407e26dd9ab368afa630bb313ae5459  cuanza_ttd.def
+
+The release bars then ran on the same build, side by side (``signoff run
+--release``, tile with ``-j 5``, top with ``-j 8``)::
+
+  SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+              wall 13 minutes
+  SIGNOFF PASS cuanza_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+              wall 26 minutes
+
+with the tile's mutant 98 and the top's mutants 91 and 99 surviving, as
+before. ``make top-power-placed-map`` on the same build drew the VSS drop
+map byte for byte equal to ``runs/pictures/top_place_vss_drop_1_2.png``
+(the same SHA-256), so the placed top's pin voltages came out as on the
+earlier machine.
+
+
 Release 1.1: the ECO on release 1.0
 -----------------------------------
 

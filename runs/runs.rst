@@ -302,3 +302,16 @@ reached by that run.
      - none
      - databases equal to release 1.2's (final DEF SHA-256 at both levels)
      - placed top 194.97 mW with tiles at goal, drop VDD 1.60% / VSS 1.57%
+   * - rebuild (1.2), replaced machine
+     - both
+     - ``62bbc8b``
+     - clean clone on a replaced build machine: ``make signoff`` in 39
+       minutes; release bars pass at both levels (13 and 26 minutes)
+     - tile +39.9 ps, top +51.1 ps, flat +22.6 ps (sign-off, flat)
+     - 0
+     - tile +8.7 ps, top +8.6 ps, flat +8.9 ps at FF
+     - none
+     - sign-off drc passes at both levels; placed top's VSS drop map equal
+       to the recorded one
+     - tile 14.07 mW, chip 195.5 mW; placed top 194.97 mW, drop VDD 1.60% /
+       VSS 1.57%
