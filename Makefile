@@ -80,6 +80,7 @@ include flow/reset_layout.mk
 include flow/release_equiv.mk
 include flow/power_split.mk
 include flow/placed_power.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
