@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cuanza_ttd.sv b/rtl/cuanza_ttd.sv
---- a/rtl/cuanza_ttd.sv	2026-12-22 16:21:05.884247100 +0000
-+++ b/rtl/cuanza_ttd.sv	2026-12-22 16:21:13.624343265 +0000
+--- a/rtl/cuanza_ttd.sv
++++ b/rtl/cuanza_ttd.sv
 @@ -52,7 +52,7 @@
    logic [TILES-1:0] feeder_swap;
    logic accepted_toggle;
@@ -29,8 +29,8 @@ diff -ruN a/rtl/cuanza_ttd.sv b/rtl/cuanza_ttd.sv
      .segment_out        (column_ring[0])
    );
 diff -ruN a/rtl/top_pins.sv b/rtl/top_pins.sv
---- a/rtl/top_pins.sv	2026-12-22 16:21:05.885004171 +0000
-+++ b/rtl/top_pins.sv	2026-12-22 16:21:06.041895457 +0000
+--- a/rtl/top_pins.sv
++++ b/rtl/top_pins.sv
 @@ -1,10 +1,12 @@
  // Core pin registers and the sample phase lock
  //
@@ -99,8 +99,8 @@ diff -ruN a/rtl/top_pins.sv b/rtl/top_pins.sv
    end
  
 diff -ruN a/rtl/top_ring_segment.sv b/rtl/top_ring_segment.sv
---- a/rtl/top_ring_segment.sv	2026-12-22 16:21:05.885143582 +0000
-+++ b/rtl/top_ring_segment.sv	2026-12-22 16:21:12.178379469 +0000
+--- a/rtl/top_ring_segment.sv
++++ b/rtl/top_ring_segment.sv
 @@ -11,7 +11,7 @@
    input  logic                                 loaded,
    input  logic                                 accepted_toggle,

@@ -2,7 +2,7 @@
 
 eco_build = build/eco
 eco_src = $(eco_build)/src
-eco_patches = eco/rtl.patch $(wildcard eco/bench.patch)
+eco_patches = eco/rtl.patch eco/reset.patch $(wildcard eco/bench.patch)
 eco_sources = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 
 $(eco_src)/inputs.sha: $(eco_sources) $(eco_patches) FORCE
@@ -133,3 +133,82 @@ eco-signoff: $(eco_final).gds $(eco_build)/synth/$(top_design).v $(eco_src)/appl
 eco-signoff-slack: $(eco_final).odb $(top_signoff_tile_views)
 	signoff run signoff/$(top_design)_eco.toml --only slack,electrical -j $(THREADS) --out build/flow_eco/signoff_slack
 .PHONY: eco-signoff-slack
+
+# ---------------------------------------------------------------------------
+# Own checks of release 1.3's top
+# ---------------------------------------------------------------------------
+
+# Aligned channel wires, layers, supplies, scan and the spare islands, with the
+# spares in use named
+eco-check-routed: $(eco_final).odb scripts/check_channels.tcl scripts/spare_islands.tcl
+	FLOW_ROUTED=1 FLOW_DEF=$(eco_final).def FLOW_LEFS="$(top_lefs)" \
+	$(call run_pnr,scripts/check_channels.tcl,$(eco_build)/final/check_channels.log)
+	@grep -h 'channels:' $(eco_build)/final/check_channels.log
+.PHONY: eco-check-routed
+
+# Flat timing of the top with release 1.2's tiles
+eco-flat: $(eco_final).odb
+	$(MAKE) --no-print-directory top-flat FLAT_BUILD=$(eco_build)/flat FLAT_TOP_DATABASE=$(eco_final).odb
+.PHONY: eco-flat
+
+# Scan shift through the chip's chains, which have to be release 1.2's, flop
+# for flop
+eco_scan_sim = $(eco_build)/scan_sim
+eco-scan-sim: $(eco_final).odb $(scan_sim_dir)/ttd_tile.v $(scan_sim_lvt)
+	$(MAKE) --no-print-directory top-scan-sim scan_sim_chip=$(eco_scan_sim)/chip \
+	  scan_sim_chip_odb=$(eco_final).odb scan_sim_chip_netlist=$(eco_final).v
+	@$(call scan_sim_trace,cuanza_ttd,$(top_build)/final/$(top_design).v $(scan_sim_dir)/ttd_tile.v,$(scan_sim_chip_clocks),\
+	  --black-box fakeram_256x64,$(eco_scan_sim)/release_1.2) > /dev/null
+	@cmp -s $(eco_scan_sim)/release_1.2/chains.order $(eco_scan_sim)/chip/chains.order \
+	  || { echo "eco scan: the chains differ from release 1.2's"; exit 1; }
+	@echo "eco scan: the $$(wc -l < $(eco_scan_sim)/chip/chains.order) chains hold release 1.2's flops in release 1.2's order"
+.PHONY: eco-scan-sim
+
+# Four-state reset runs of the chip's ECO netlist over release 1.2's tile:
+# each reset with both streams from the first accepted cycle, and the core
+# reset once more with the beam-sum stream alone for the first 7 cycles, where
+# the lock's new register decides whether in_phase is known. $(1) file list,
+# $(2) folder.
+define eco_reset_runs
+failed=0; \
+for run in core:0 ring:0 core:7; do \
+  reset=$${run%%:*}; start=$${run#*:}; log=$(2)/top_$${reset}_$$start.log; \
+  $(call run_sim,$(1),top_reset_tb,$(SIM_TOP_FLAGS) +reset=$$reset +element_start=$$start +core_period_ns=1.0 +ring_period_ns=20.0,$$log,$(reset_layout_models)); \
+  status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "top $$reset reset, elem_valid from cycle $$start, layout: pass"; \
+  else echo "top $$reset reset, elem_valid from cycle $$start, layout: FAIL, exit $$status, see $$log"; grep -m 1 'BENCH FAIL' $$log || tail -n 5 $$log; failed=1; fi; \
+done; test $$failed -eq 0
+endef
+
+eco-reset-layout: $(eco_final).odb $(reset_layout_dir)/ttd_tile.v $(eco_src)/applied $(scan_sim_lvt)
+	@mkdir -p $(eco_build)/reset_layout
+	@printf '%s\n' $(eco_src)/rtl/ttd_pkg.sv $(eco_src)/rtl/cuanza_pkg.sv $(eco_final).v $(reset_layout_dir)/ttd_tile.v \
+	  sim/fakeram_256x64.sv $(eco_src)/tb/top_reset_tb.sv > $(eco_build)/reset_layout/top.f
+	@$(call eco_reset_runs,$(eco_build)/reset_layout/top.f,$(eco_build)/reset_layout)
+.PHONY: eco-reset-layout
+
+# The check of the check: the new register's input left unknown, which the
+# run with the beam-sum stream alone at first has to refuse
+eco-reset-layout-fault: $(eco_final).odb $(reset_layout_dir)/ttd_tile.v $(eco_src)/applied $(scan_sim_lvt)
+	@rm -rf $(eco_build)/reset_layout/fault && mkdir -p $(eco_build)/reset_layout/fault
+	@awk '/ spare_r[0-9]+_c[0-9]+_sdfh_[0-9]+ / && !done { inside = 1 } inside && /\.D\(eco_/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); inside = 0; done = 1 } \
+	  { print } END { if (!done) exit 1 }' $(eco_final).v > $(eco_build)/reset_layout/fault/cuanza_ttd.v
+	@printf '%s\n' $(eco_src)/rtl/ttd_pkg.sv $(eco_src)/rtl/cuanza_pkg.sv $(eco_build)/reset_layout/fault/cuanza_ttd.v \
+	  $(reset_layout_dir)/ttd_tile.v sim/fakeram_256x64.sv $(eco_src)/tb/top_reset_tb.sv > $(eco_build)/reset_layout/fault/top.f
+	@if ( $(call eco_reset_runs,$(eco_build)/reset_layout/fault/top.f,$(eco_build)/reset_layout/fault) ); then \
+	  echo "reset check passed a netlist with bsum_was_low left unknown"; exit 1; fi
+	@grep -h 'BENCH FAIL core reset: bsum_out_valid=x' $(eco_build)/reset_layout/fault/top_core_7.log
+	@echo "reset check of the ECO layout failed on the planted fault, as it should"
+.PHONY: eco-reset-layout-fault
+
+# The check of the spare check: the scan input of the spare flop in use on a
+# chain net has to be refused
+eco-check-fault: $(eco_final).odb flow/top/faults.tcl scripts/check_channels.tcl scripts/spare_islands.tcl
+	@mkdir -p $(eco_build)/faults
+	FLOW_FAULT=chained_in_use FLOW_DEF=$(eco_final).def FLOW_OUTPUT=$(eco_build)/faults/chained_in_use.def \
+	  FLOW_LEFS="$(top_lefs)" $(call run_pnr,flow/top/faults.tcl,$(eco_build)/faults/chained_in_use.make.log)
+	! FLOW_ROUTED=1 FLOW_DEF=$(eco_build)/faults/chained_in_use.def FLOW_LEFS="$(top_lefs)" \
+	  $(PNR) -log $(eco_build)/faults/chained_in_use.log scripts/check_channels.tcl > /dev/null 2>&1
+	grep -h 'channels: FAIL spare_scan:' $(eco_build)/faults/chained_in_use.log
+	@echo "spare flop in use on a chain: refused (spare_scan)"
+.PHONY: eco-check-fault

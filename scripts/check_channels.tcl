@@ -617,6 +617,8 @@ foreach inst [$block getInsts] {
 }
 note [format "spares: %d islands, %d cells, %.1f um2, %d flops, beside %d function cells of %.1f um2" \
   [dict get $spares islands] [dict get $spares cells] [dict get $spares area] [dict get $spares flops] $cells $cell_area]
+set used [dict get $spares used]
+note "spares: [llength $used] in use[expr {[llength $used] ? ": [join $used {, }]" : ""}]"
 
 # Signals stay on M1 to M7 and the supply mesh lies on M8 and M9.
 set supply_found [dict create]

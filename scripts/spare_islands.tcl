@@ -1,9 +1,31 @@
 # Spare islands of a placed or routed block, held to their grid and cell list
 
+# A spare other than the island's ties is in use once its output drives a load
+proc spare_in_use {inst} {
+  if {[regexp {_tie(hi|lo)_[0-9]+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          return 1
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Returns {misses figures}. Each miss is {kind message}, kind spares for an
 # island or a cell missing, extra or out of place, and spare_scan for a spare
-# flop that reaches anything but its island's tie cells. The figures are a
-# dict of islands, cells, area (um2) and flops.
+# flop that reaches anything but its island's tie cells. A spare flop in use
+# by a metal-only change keeps only its scan pins on the ties. The figures are
+# a dict of islands, cells, area (um2), flops and the names of cells in use.
 proc check_spare_islands {block rows columns cells tie_high tie_low} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set misses {}
@@ -19,6 +41,7 @@ proc check_spare_islands {block rows columns cells tie_high tie_low} {
   set area 0.0
   set flops 0
   set count 0
+  set used {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} {
@@ -34,6 +57,9 @@ proc check_spare_islands {block rows columns cells tie_high tie_low} {
     incr count
     if {[string match SDF* [$master getName]]} {
       incr flops
+    }
+    if {[spare_in_use $inst]} {
+      lappend used $name
     }
   }
 
@@ -105,7 +131,8 @@ proc check_spare_islands {block rows columns cells tie_high tie_low} {
       if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
       }
-      foreach pin {SI SE D CLK} {
+      set in_use [spare_in_use $inst]
+      foreach pin [expr {$in_use ? {SI SE} : {SI SE D CLK}}] {
         set net [[$inst findITerm $pin] getNet]
         set strangers {}
         if {$net eq "NULL"} {
@@ -128,11 +155,11 @@ proc check_spare_islands {block rows columns cells tie_high tie_low} {
         }
       }
       set net [[$inst findITerm QN] getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      if {!$in_use && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
         lappend misses [list spare_scan "[$inst getName]/QN drives [$net getName]"]
       }
     }
   }
 
-  list $misses [dict create islands [dict size $islands] cells $count area $area flops $flops]
+  list $misses [dict create islands [dict size $islands] cells $count area $area flops $flops used [lsort $used]]
 }

@@ -210,25 +210,28 @@ if {$element_n eq ""} {
   fail "no copy of !elem_valid_q below [lindex $held_layers 0]"
 }
 
-# Spare island nearest the lock
+# Spare islands by name, and the one nearest a place
 set islands [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_r[0-9]+_c[0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> island kind index]} {
     dict lappend islands $island $inst
   }
 }
-set island ""
-dict for {name members} $islands {
-  set cost [distance [centre [lindex $members 0]] $lock_place]
-  if {$island eq "" || $cost < $island_cost} {
-    set island $name
-    set island_cost $cost
+proc nearest_island {place} {
+  set best ""
+  dict for {name members} $::islands {
+    set cost [distance [centre [lindex $members 0]] $place]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
   }
+  return $best
 }
-proc spare {kind index} {
-  set inst [[ord::get_db_block] findInst ${::island}_${kind}_${index}]
+proc spare {island kind index} {
+  set inst [[ord::get_db_block] findInst ${island}_${kind}_${index}]
   if {$inst eq "NULL"} {
-    fail "island $::island has no ${kind}_$index"
+    fail "island $island has no ${kind}_$index"
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -239,13 +242,25 @@ proc spare {kind index} {
   return $inst
 }
 set used {}
-set flop [spare sdfh 0]
-set accepting_gate [spare nand2 0]
-set low_gate [spare nor2 0]
-set open_gate [spare oa21 0]
-set phase_gate [spare ao21 0]
-set accepted_gate [spare inv 0]
-set word_gate_new [spare nor2 1]
+set island [nearest_island $lock_place]
+set flop [spare $island sdfh 0]
+set accepting_gate [spare $island nand2 0]
+set low_gate [spare $island nor2 0]
+set open_gate [spare $island oa21 0]
+set phase_gate [spare $island ao21 0]
+set accepted_gate [spare $island inv 0]
+set word_gate_new [spare $island nor2 1]
+
+# running comes from an inverter far from the lock. Beyond the reach of that
+# inverter within the slew limit, the spare buffer of the island nearest it
+# drives the long wire.
+set running_place [centre [driver $running_true]]
+set running_island [nearest_island $running_place]
+if {[distance $running_place [centre $flop]] > $single_drive_reach} {
+  set running_buffer [spare $running_island buf 0]
+} else {
+  set running_buffer ""
+}
 
 # clk_core leaf nearest the new register, on a net below the held layers
 proc clock_root {net} {
@@ -280,7 +295,8 @@ if {$leaf eq ""} {
   fail "no $core_clock leaf below [lindex $held_layers 0]"
 }
 
-puts "eco: island $island, lock gate [$lock_gate getName], word gate [$word_gate getName]"
+puts "eco: island $island, running buffer [expr {$running_buffer eq "" ? "none" : [$running_buffer getName]}]"
+puts "eco: lock gate [$lock_gate getName], word gate [$word_gate getName]"
 puts "eco: rst_n [$reset_net getName], running [$running_true getName], !elem_valid_q [$element_n getName]"
 puts "eco: clock leaf [$leaf getName], driven by [[driver $leaf] getName]"
 
@@ -289,8 +305,15 @@ puts "eco: clock leaf [$leaf getName], driven by [[driver $leaf] getName]"
 set accepting_n [new_net eco_accepting_n]
 set low_next [new_net eco_bsum_was_low_next]
 set low_n [new_net eco_bsum_was_low_n]
+if {$running_buffer ne ""} {
+  set running_far [new_net eco_running]
+  rewire [$running_buffer findITerm A] $running_true
+  rewire [$running_buffer findITerm Y] $running_far
+} else {
+  set running_far $running_true
+}
 rewire [$accepting_gate findITerm A] $reset_net
-rewire [$accepting_gate findITerm B] $running_true
+rewire [$accepting_gate findITerm B] $running_far
 rewire [$accepting_gate findITerm Y] $accepting_n
 rewire [$low_gate findITerm A] $accepting_n
 rewire [$low_gate findITerm B] $word_reset_valid
@@ -315,24 +338,39 @@ foreach iterm $in_phase_loads {
   rewire $iterm $in_phase_n_new
 }
 
-# Word valid register: rst_n, bsum_in_valid_q and in_phase
+# Word valid register: rst_n, bsum_in_valid_q and in_phase. The register
+# lies far from the island, so a spare buffer drives the long wire.
 set accepted_n [new_net eco_bsum_accepted_n]
 set word_valid [new_net eco_word_valid]
 rewire [$accepted_gate findITerm A] $word_reset_valid
 rewire [$accepted_gate findITerm Y] $accepted_n
 rewire [$word_gate_new findITerm A] $accepted_n
 rewire [$word_gate_new findITerm B] $in_phase_n_new
-rewire [$word_gate_new findITerm Y] $word_valid
+if {[distance [centre [$word_register_input getInst]] [centre $word_gate_new]] > $single_drive_reach} {
+  set word_valid_near [new_net eco_word_valid_near]
+  set word_buffer [spare $island buf 0]
+  rewire [$word_gate_new findITerm Y] $word_valid_near
+  rewire [$word_buffer findITerm A] $word_valid_near
+  rewire [$word_buffer findITerm Y] $word_valid
+} else {
+  rewire [$word_gate_new findITerm Y] $word_valid
+}
 rewire $word_register_input $word_valid
 
 # Phase error: its next-state gate (A1 & A2 & A3 | B1 & B2) takes the enable
-# (elem_valid on an odd word, or reset) at A1 and the flag's complement at A3.
-# With the enable at A3 too it sets and holds in place of toggling.
+# (elem_valid on an odd word, or reset) at A1, rst_n at A2, the flag's
+# complement at A3 and the flag and the enable's complement at B1 and B2.
+# With A3 tied high, like a spare's input, it sets and holds in place of
+# toggling. The tie is the nearest island's.
 set error_gate [driver [pin_net $phase_error D]]
 if {[function $error_gate] ne "AO32" || [pin_net $error_gate A3] ne [pin_net $phase_error QN]} {
   fail "the phase error register's next state is not the toggle form"
 }
-rewire [$error_gate findITerm A3] [pin_net $error_gate A1]
+set tie_high [$block findNet [nearest_island [centre $error_gate]]_high]
+if {$tie_high eq "NULL"} {
+  fail "no tie-high net near [$error_gate getName]"
+}
+rewire [$error_gate findITerm A3] $tie_high
 
 # Changed nets lose their wires; none of them may reach the held layers
 set changed [lsort -unique $changed]

@@ -7,3 +7,7 @@ set eco_bottom M2
 set eco_top M4
 
 set core_clock clk_core
+
+# Longest wire, in dbu, that a weak cell of the function drives into a spare
+# within the slew limit; release 1.2's running inverter missed it over 120 um
+set single_drive_reach 60000

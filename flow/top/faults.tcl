@@ -217,6 +217,30 @@ switch $fault {
     $iterm disconnect
     $iterm connect $chain_net
   }
+  chained_in_use {
+    # The scan input of the spare flop that a metal-only change put to use on
+    # the scan input net of one of the top's chain flops
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set chain_net [[$inst findITerm SI] getNet]
+        break
+      }
+    }
+    set spare ""
+    foreach inst [$block getInsts] {
+      if {![string match spare_*_sdfh_* [$inst getName]]} continue
+      set net [[$inst findITerm QN] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        set spare $inst
+      }
+    }
+    if {$spare eq ""} {
+      error "faults: no spare flop in use"
+    }
+    set iterm [$spare findITerm SI]
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
   routed -
   jog -
   late {
