@@ -212,3 +212,45 @@ eco-check-fault: $(eco_final).odb flow/top/faults.tcl scripts/check_channels.tcl
 	grep -h 'channels: FAIL spare_scan:' $(eco_build)/faults/chained_in_use.log
 	@echo "spare flop in use on a chain: refused (spare_scan)"
 .PHONY: eco-check-fault
+
+# Worst setup and hold slack through every changed net, in release 1.2 and in
+# the ECO, at both corners and in both modes, each in a session of its own
+eco_paths = $(eco_build)/paths
+define eco_paths_run
+FLOW_INPUT=$(2).odb FLOW_SPEF=$(2).spef FLOW_LIBS="$(if $(filter SS,$(4)),$(top_libs) $(top_clock_libs),$(top_fast_libs) $(top_clock_fast_libs))" \
+  FLOW_SDC=$(top_sdc) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_TOOL_HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=$(3) \
+  FLOW_LIBRARY_NOTES="$(PNR_LIBRARY_NOTES)" FLOW_CHANGED_NETS=$(eco_build)/patch/changed_nets.txt \
+  FLOW_OUTPUT=$(eco_paths)/$(1)_$(3)_$(4).txt $(call run_pnr,flow/eco/paths.tcl,$(eco_paths)/$(1)_$(3)_$(4).log)
+
+endef
+eco-paths: $(eco_final).odb flow/eco/paths.tcl flow/eco/paths_table.py
+	rm -rf $(eco_paths) && mkdir -p $(eco_paths)
+	$(foreach layout,release_1.2:$(top_build)/final/$(top_design) eco:$(eco_final),$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  $(call eco_paths_run,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))),$(mode),$(corner)))))
+	python3 flow/eco/paths_table.py --folder $(eco_paths) --nets $(eco_build)/patch/changed_nets.txt | tee $(eco_paths)/paths.rst
+.PHONY: eco-paths
+
+# Continuous integration: lock, design and bench of release 1.3 on the patched copy
+eco-function: $(eco_src)/applied FORCE
+	@mkdir -p build/function
+	signoff run signoff/$(top_design)_eco.toml -j $(THREADS) --only lock,design,bench --out build/function/$(top_design)_eco \
+	  > build/function-$(top_design)_eco.log 2>&1; status=$$?; tail -n 20 build/function-$(top_design)_eco.log; exit $$status
+.PHONY: eco-function
+
+CI_TARGETS += eco-function
+
+# Four-state reset runs of the patched RTL
+eco-reset-check: $(eco_src)/applied
+	$(MAKE) --no-print-directory reset-check RESET_CHECK_RTL=$(eco_src)/rtl
+.PHONY: eco-reset-check
+
+# Power split of release 1.3's sign-off run
+eco-power-split: FORCE
+	$(MAKE) --no-print-directory power-split-top POWER_SPLIT_RUN=build/signoff/$(top_design)_eco \
+	  POWER_SPLIT_TILE_RUN=build/signoff/$(tile_design)
+.PHONY: eco-power-split
+
+# Scan shift budget on the ECO top's flat timing, with its fault
+eco-scan-budget: $(eco_final).odb
+	$(MAKE) --no-print-directory scan-budget-check scan-budget-fault FLAT_BUILD=$(eco_build)/flat FLAT_TOP_DATABASE=$(eco_final).odb
+.PHONY: eco-scan-budget

@@ -9,18 +9,20 @@ handoff_verdict = PASS
 handoff_corners = SS TT FF
 handoff_modes = func shift
 
-# Per level: final database, timing views, sign-off report and bench figures
+# Per level: final database, timing views, sign-off run and bench figures.
+# Release 1.3 takes the tile of release 1.2 and the top of the ECO.
 tile_handoff = $(tile_final)
 handoff_tile_views = $(tile_routed_views)
-top_handoff = $(top_build)/final/$(top_design)
-handoff_run = $(1)$(handoff_suffix)
-handoff_report = build/signoff/$(call handoff_run,$(1))/report.json
+top_handoff = $(eco_final)
+tile_handoff_run = $(tile_design)
+top_handoff_run = $(top_design)_eco
+handoff_report = build/signoff/$($(1)_handoff_run)/report.json
 tile_handoff_figures = bsum_latency_cycles
 top_handoff_figures = bsum_latency_cycles elem_latency_cycles
 top_supply_layers = M8 M9
 
 handoff_inputs = $(foreach level,tile top,$(addprefix $($(level)_handoff),.odb .def .gds) \
-    $(call handoff_report,$($(level)_design))) \
+    $(call handoff_report,$(level))) \
   $(handoff_tile_views)/$(tile_design).lef $(foreach corner,$(handoff_corners),$(handoff_tile_views)/$(tile_design)_$(corner).lib)
 
 # The top at a corner: its cells, the clock buffers, the SRAM's view, which
@@ -56,11 +58,11 @@ handoff: FORCE
 	rm -rf $(HANDOFF) $(handoff_work) && mkdir -p $(HANDOFF) $(handoff_work)
 
 # Sign-off runs on this build, and the latencies that their benches measured
-	python3 flow/handoff/figures.py --name $(tile_design) --run $(call handoff_run,$(tile_design)) \
-	  --report $(call handoff_report,$(tile_design)) \
+	python3 flow/handoff/figures.py --name $(tile_design) --run $(tile_handoff_run) \
+	  --report $(call handoff_report,tile) \
 	  --verdict $(handoff_verdict) --figures $(tile_handoff_figures) --output $(HANDOFF)/latencies.json
-	python3 flow/handoff/figures.py --name $(top_design) --run $(call handoff_run,$(top_design)) \
-	  --report $(call handoff_report,$(top_design)) \
+	python3 flow/handoff/figures.py --name $(top_design) --run $(top_handoff_run) \
+	  --report $(call handoff_report,top) \
 	  --verdict $(handoff_verdict) --figures $(top_handoff_figures) --output $(HANDOFF)/latencies.json
 
 # Abstracts: the tile's as the top was built and signed off with it. The
