@@ -81,6 +81,7 @@ include flow/release_equiv.mk
 include flow/power_split.mk
 include flow/placed_power.mk
 include flow/eco.mk
+include flow/eco_bench.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
