@@ -110,7 +110,10 @@ is low. After power-up, assert both resets, then load the whole ring before
 the first beam switch, because the shadow banks are not reset. A ring reset
 alone keeps the shadows and the datapath running, but every beam switch is
 refused until a full ring load has followed it. After a core reset, the first
-``elem_valid`` or ``bsum_in_valid`` fixes the sample phase. The chip then adds
+``elem_valid``, or the first ``bsum_in_valid`` after a cycle without it, fixes
+the sample phase, so a reset in mid-traffic locks on the array's next even
+cycle (interface specification, section Clocks and sample phase). Every
+sender must raise ``bsum_in_valid`` on a beams 0-7 word only. The chip then adds
 zero to every beam until its windows have refilled and the first beam switch
 after the reset has been accepted, which loads every tile's matrix on the same
 beam sample. A chip that is reset alone, or brought up after the others of a
@@ -126,6 +129,25 @@ accepted switch. ``accepted_toggle`` only reports the top's decision on a
 request, and a core reset clears it to 0, so it cannot show this: after a
 reset it reads as if a switch had been accepted whenever it was 1 before.
 
+The controller should read ``phase_error`` (ring position 3) with every load.
+It reads 1 once an ``elem_valid`` has come on an odd cycle since the last core
+reset, and stays 1 through ring resets. The chip then drops every such
+sample. To recover:
+
+1. Realign the element stream at its source, so that ``elem_valid`` comes on
+   the array's even cycles.
+2. Apply a core reset (``rst_n`` low for at least two ``clk_core`` edges).
+   The streams may keep running through it.
+3. Load the ring and check that ``phase_error`` reads 0, then raise
+   ``beam_switch`` as in step 4 of Power-up and check the tile ``ready``
+   bits with the next load.
+
+The flag sees only the phase of ``elem_valid``. A slip of data lanes that
+keeps their valid in place, or of the element stream against the beam-sum
+stream before the lock, leaves it at 0. Release 1.2 and earlier report a
+toggle in this position, which an even number of errors between two loads
+leaves unchanged.
+
 Power-up
 --------
 
@@ -136,8 +158,8 @@ The chip brings the block up in this order.
 2. Release ``ring_rst_n``, then ``rst_n``. Each release acts six edges after
    it is sampled high, and every read-only ring position holds its status
    from the third ``ring_clk`` edge after that.
-3. Start the streams. The first ``elem_valid`` or ``bsum_in_valid`` fixes the
-   sample phase.
+3. Start the streams. The first ``elem_valid``, or the first word of a
+   beam-sum stream that starts after the reset, fixes the sample phase.
 4. Load the whole ring, wait seven ``ring_clk`` cycles and raise
    ``beam_switch``. Read ``accepted_toggle`` with the next load. Until that
    switch is accepted, the chip adds nothing to the beams.
@@ -232,6 +254,12 @@ Cells are named ``spare_r<row>_c<column>_<kind>_<index>``, rows from the south
 and columns from the west (``spare_r1_c2_nand2_0``). None stands in the pin
 register rows. They are fixed from placement on and sit in the same place in
 every later database, the hand-off's included.
+
+Release 1.3's metal-only change uses nine of the top's spares: seven gates,
+one SDFHx1 and one BUFx4 in island ``r0_c3`` and one BUFx4 in island ``r0_c1``
+(design specification, section Spare cells). The top keeps 263 spares and
+each tile its 204. The SDFHx1 in use is clocked from a ``clk_core`` leaf and
+is on no scan chain, so scan does not test it.
 
 Latencies
 ---------

@@ -16,10 +16,28 @@ the even cycle and the odd cycle. ``ring_clk`` runs at 50 MHz and is
 asynchronous to ``clk_core``. In scan shift both clocks run at 100 MHz.
 
 The chip has one sample phase at its pins. After a core reset the phase is
-free. The first cycle in which ``elem_valid`` or ``bsum_in_valid`` is sampled
-high fixes it: that cycle is an even cycle (the *lock* cycle, ``c_L``), and from
+free. It is fixed by the first accepted cycle in which ``elem_valid`` is
+sampled high, or by the first accepted cycle in which ``bsum_in_valid`` is
+sampled high after an accepted cycle in which it was sampled low, whichever
+comes first. That cycle is an even cycle (the *lock* cycle, ``c_L``), and from
 then on even and odd cycles alternate until the next core reset. Sample ``n``
 (``n`` = 0, 1, 2, ...) is the one at the pins in cycle ``c_L + 2n``.
+
+A beam-sum stream that is already running when the reset ends therefore fixes
+nothing. In a running panel ``bsum_in_valid`` is high on every cycle and
+``elem_valid`` on every even cycle of the array, so a core reset in mid-traffic
+locks on the next ``elem_valid``, an even cycle of the array, at most two
+cycles after the first accepted cycle. A beam-sum stream that starts after the
+reset locks on its first word, which is why every sender must raise
+``bsum_in_valid`` on a beams 0-7 word only. A chip whose element stream is
+missing and whose beam-sum stream never pauses stays unlocked and passes no
+word as valid.
+
+Note: releases 1.0 to 1.2 lock on the first accepted cycle with either valid
+high. With ``bsum_in_valid`` high throughout, a core reset in mid-traffic then
+locks on whatever cycle the reset ends, an odd cycle of the array half of the
+time, after which the chip drops every element sample as a phase error and
+adds nothing.
 
 Top-level ports
 ---------------
@@ -134,9 +152,20 @@ element's history. ``elem_data`` is ignored on odd cycles and while
 ``elem_valid`` is low. I and Q are 8-bit two's complement.
 
 ``elem_valid`` sampled high on an odd cycle after the lock is a phase error.
-That sample is dropped (the chip keeps its phase), and the status bit
-``phase_error_toggle`` (see the ring) changes its value. Only a core reset
-makes the chip take a new phase.
+That sample is dropped (the chip keeps its phase), and the first one sets the
+status ``phase_error`` (see the ring), which holds until a core reset acts.
+Only a core reset makes the chip take a new phase. The cure for a set flag is
+to realign the element stream at its source and then apply a core reset;
+``phase_error`` reads 0 again at the first load after the streams run.
+
+``phase_error`` sees only the phase of ``elem_valid``. A slip of the data
+lanes without their valid, or of the element stream against the beam-sum
+stream before the lock, leaves it at 0.
+
+Note: in releases 1.0 to 1.2 position 3 holds ``phase_error_toggle``, which
+changes its value on every phase error. An even number of phase errors
+between two loads reads there as none, and a stream that stays on the odd
+phase changes it every second cycle, so a load captures it at random.
 
 Beam-sum stream
 ---------------
@@ -319,7 +348,7 @@ contents leave at ``ring_out`` in the order ``q = L-1`` down to 0.
    * - 2
      - top status ``refused_toggle`` (read only)
    * - 3
-     - top status ``phase_error_toggle`` (read only)
+     - top status ``phase_error`` (read only)
    * - ``4 + 9e + t``
      - bit ``t`` of shadow coarse delay of element ``e`` (0 to 31)
    * - ``292 + 322r + 0``
@@ -351,8 +380,9 @@ load. What they hold in and just after a ring reset is given under Resets.
        decision only, not that the tiles contribute (read their ``ready``)
    * - ``refused_toggle``
      - changes on every refused beam switch
-   * - ``phase_error_toggle``
-     - changes on every ``elem_valid`` on an odd cycle
+   * - ``phase_error``
+     - an ``elem_valid`` has been sampled on an odd cycle since the last core
+       reset; cleared by a core reset only
    * - tile ``ready``
      - the tile contributes: its windows hold only samples from since the
        lock, and it has loaded its active matrix since the last core reset
@@ -451,8 +481,9 @@ same counts hold for ``ring_rst_n`` and ``ring_en`` on ``ring_clk``.
 
 A core reset alone sets, in every feeder and tile in the same cycle: the phase
 free (no lock), every active coarse delay to ``D_MIN``, every active tap index
-to 0, no swap in flight, every tile not loaded and not ready. ``bsum_out_valid`` is low for
-every word that entered while the core was in reset. The shadow matrices,
+to 0, no swap in flight, every tile not loaded and not ready, and
+``phase_error`` cleared. ``bsum_out_valid`` is low for every word that entered
+while the core was in reset or before the lock. The shadow matrices,
 shadow coarse delays and the ring state are kept. The chip then adds nothing
 to the beams until the first accepted beam switch after the reset (see
 Contribution), also where its windows have refilled long before.
@@ -466,7 +497,7 @@ top's decision on a request. A core reset clears it to 0, so after one it
 changes only if it was 1, and a change then looks like an accepted switch.
 
 A ring reset alone stops any burst, clears ``loaded``, and keeps the shadow
-contents. Until ``ring_en`` has been sampled low after the ring reset, it is
+contents and ``phase_error``. Until ``ring_en`` has been sampled low after the ring reset, it is
 ignored. The ring then reads as not loaded, and every beam switch is refused,
 until a full ``L`` bits have been shifted again. A ring reset raises the early
 flag at once and the late flag two ``ring_clk`` cycles later. The datapath and
@@ -483,7 +514,7 @@ reset (``E + 6`` for ``ring_rst_n`` sampled high at edge ``E``).
      - at each edge at which the ring reset acts
      - from edge ``R`` until they next take their status or shift
    * - top ``loaded``, ``accepted_toggle``, ``refused_toggle``,
-       ``phase_error_toggle``
+       ``phase_error``
      - no reset: they take their status whenever the late flag is low, as at
        any other edge
      - hold

@@ -254,3 +254,13 @@ eco-power-split: FORCE
 eco-scan-budget: $(eco_final).odb
 	$(MAKE) --no-print-directory scan-budget-check scan-budget-fault FLAT_BUILD=$(eco_build)/flat FLAT_TOP_DATABASE=$(eco_final).odb
 .PHONY: eco-scan-budget
+
+# Picture of the changed nets over the cells from the word valid register to
+# the lock's island
+ECO_IMAGE_AREA ?= 80 0 230 40
+eco-image: $(eco_build)/final/eco_nets.png
+.PHONY: eco-image
+$(eco_build)/final/eco_nets.png: $(eco_final).odb flow/eco/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(eco_final).def FLOW_LEFS="$(top_lefs)" FLOW_AREA="$(ECO_IMAGE_AREA)" \
+	  FLOW_CHANGED_NETS=$(eco_build)/patch/changed_nets.txt FLOW_OUTPUT=$@ \
+	  openroad -gui -no_splash -exit flow/eco/image.tcl > $(@D)/image.log 2>&1 || { tail -n 20 $(@D)/image.log; exit 1; }
