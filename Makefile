@@ -81,6 +81,7 @@ include flow/release_equiv.mk
 include flow/power_split.mk
 include flow/placed_power.mk
 include flow/eco.mk
+include flow/eco_drc.mk
 include flow/eco_bench.mk
 
 # ---------------------------------------------------------------------------
@@ -105,18 +106,22 @@ ci: $(CI_TARGETS)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS, the whole sign-off of each, the
-# project's own checks of the routed layouts, and the hand-off views. The
-# tile's run must be in place before the top's, whose levels check reads it,
-# and each step runs on its own so that no two of them rebuild a stage at once.
-# The top's tree stage has already waited for the power and drop check of the
-# placed top; the list shows its figures again and plants its fault.
-SIGNOFF_CHECKS = top-check-routed top-flat scan-budget-check scan-budget-fault tile-scan-sim top-scan-sim \
-  tile-cut-check reset-check reset-layout reset-layout-fault release-equiv release-equiv-fault \
-  power-split-tile power-split-top top-power-placed top-power-placed-fault tile-views-check tile-views-fault
+# Release 1.3: both levels of release 1.2 from the RTL to GDS, the ECO on
+# the routed top, the whole sign-off of the tile and of the ECO top, the
+# project's own checks and the hand-off views. Release 1.2's top is tied to
+# its sign-off by the digest of its final DEF, which the ECO checks before it
+# starts; its own sign-off run is left out. The tile's run must be in place
+# before the top's, whose levels check reads it, and each step runs on its own
+# so that no two of them rebuild a stage at once. The top's tree stage has
+# already waited for the power and drop check of the placed top; the list
+# shows its figures again and plants its fault.
+SIGNOFF_CHECKS = eco-start-fault eco-check-routed eco-check-fault eco-flat eco-scan-budget \
+  tile-scan-sim eco-scan-sim tile-cut-check reset-check eco-reset-check reset-layout reset-layout-fault \
+  eco-reset-layout eco-reset-layout-fault eco-paths eco-drc eco-drc-fault release-equiv release-equiv-fault \
+  power-split-tile eco-power-split top-power-placed top-power-placed-fault tile-views-check tile-views-fault
 signoff:
 	$(MAKE) tile-signoff
-	$(MAKE) top-signoff
+	$(MAKE) eco-signoff
 	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true
 	$(MAKE) handoff
 	$(MAKE) handoff-views-check

@@ -345,3 +345,86 @@ way before it was built, and rows P1 to P6 are the faults found.
      - the spare counts of the floorplan and channel checks, and the size
        figures with the spares apart
      - passes
+
+Release 1.3
+-----------
+
+Release 1.3 fixes the sample phase after a core reset in mid-traffic and
+turns the phase error toggle into a held flag, as a metal-only ECO of
+release 1.2's routed top (interface specification, sections Clocks and
+sample phase, Element stream and Resets). Its plan was reviewed in the same
+way before it was built, and rows M1 to M5 are the faults found. The tests
+named run in sign-off's bench check of ``cuanza_ttd_eco``, and the runs in
+``make signoff`` (``runs/eco_1.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - M1
+     - An incremental route on the routed top cannot hold the masks from V4
+       up: the detailed router also moves neighbours and clock trunks on M6
+       and M7, a lowered top layer stops at the old guides, and the top keeps
+       signal wires off M1.
+     - high
+     - The changed nets are routed in a scratch session from the patched DEF,
+       with every other net made special with its shapes, on M2 to M4 only,
+       and their wires are spliced into the patched DEF. A changed net may
+       not have wires on M5 or above; the ECO takes its signals from nets
+       that stay below M5.
+     - sign-off's ``[frozen]`` check of ``cuanza_ttd_eco`` with the layers
+       V4 to M9 held and the count of rerouted nets (20, at most 20); the
+       ECO's layer report of every changed net
+     - passes
+   * - M2
+     - Sign-off's DRC checks about a fifth of the top's 10 um windows and
+       cannot be told which, so it would see every window of the ECO only by
+       chance, and a deck-only rule such as V0.M1.AUX.3 would pass unseen.
+     - medium
+     - The project runs the flow's KLayout deck on the box of every changed
+       net and used cell, in release 1.2's GDS and in the ECO's, and fails
+       on a marker that only the ECO's clip has.
+     - ``make eco-drc`` in ``make signoff``, and ``make eco-drc-fault`` with
+       a planted marker
+     - passes
+   * - M3
+     - In a panel ``bsum_in_valid`` is high on every cycle, so the first
+       accepted cycle after a core reset fixed the phase whatever its parity.
+       Released on an odd cycle of the array, the chip dropped every element
+       sample and added nothing. Releases 1.0 to 1.2 have this fault.
+     - medium
+     - After a core reset the phase is fixed by ``elem_valid``, or by a
+       ``bsum_in_valid`` after an accepted cycle without it, which one spare
+       register without reset remembers.
+     - chip: lock_mid_traffic (core resets of 3 and 2 cycles in mid-traffic,
+       released on each parity of the array, each followed by a load that
+       reads 0 and a switch after which the chip contributes) and
+       lock_bsum_start (a beam-sum stream that starts after the reset locks
+       on its first word); ``make eco-sim-release12`` sees lock_mid_traffic
+       fail on release 1.2's RTL
+     - passes
+   * - M4
+     - A single odd valid, a reset then one odd valid, and a ring reset read
+       the same from release 1.2's toggle as from the new flag, so those
+       tests could not fail on release 1.2.
+     - medium
+     - Every phase error test sends an even number of odd valids before each
+       read.
+     - chip: phase_error_held, phase_error_stream, phase_error_ring_reset;
+       ``make eco-sim-release12`` sees all three fail on release 1.2's RTL
+     - passes
+   * - M5
+     - One ``elem_valid`` serves all lanes, so the flag cannot see a lane
+       group's slip, as the plan's example assumed.
+     - low
+     - The interface specification states that the flag reports only the
+       phase of ``elem_valid`` and gives the cure (realign the source, then
+       a core reset); the integration notes give the controller's procedure.
+     - none, a statement of scope
+     - stated

@@ -43,14 +43,14 @@ ECO_START_ROOT ?= .
 define eco_start_check
 grep -v '^#' $(abspath $(eco_digests)) | (cd $(1) && sha256sum --check --strict) > $(2) 2>&1
 endef
-$(eco_build)/start.txt: $(eco_digests) $(eco_start) FORCE
+$(eco_build)/start.txt: $(eco_digests) $(top_build)/final/$(top_design).odb FORCE
 	@mkdir -p $(@D)
 	@$(call eco_start_check,$(ECO_START_ROOT),$@.new) || { cat $@.new; echo "eco: the start is not release 1.2's top"; rm -f $@.new; exit 1; }
 	@echo "eco: start is release 1.2's top ($$(cut -d: -f2 $@.new))"
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The check of the check: one placement of a copy of the start moved by one site
-eco-start-fault: $(eco_start)
+eco-start-fault: $(top_build)/final/$(top_design).odb
 	rm -rf $(eco_build)/faults/start && mkdir -p $(eco_build)/faults/start/$(dir $(eco_start))
 	awk '!done && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF - 3) += 54; done = 1 } { print }' $(eco_start) \
 	  > $(eco_build)/faults/start/$(eco_start)

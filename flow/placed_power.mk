@@ -31,6 +31,11 @@ placed_power_tile_files = $(shell python3 -c 'import json; print(" ".join(json.l
 placed_power_bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cuanza_ttd.json"))["bench"]["files"]))')
 placed_power_flags = $(SIM_TOP_FLAGS) $(placed_power_workload) +period_ns=$(sim_top_period)
 
+# The simulator's thread count moves the workload's activity a little: a run
+# at 8 threads gave 194.87 mW where release 1.2's record, made at 10, reads
+# 194.97 mW. Both runs therefore keep to 10 threads, whatever THREADS is.
+$(placed_power_dir)/rtl.log $(placed_power_dir)/gate.log: THREADS = 10
+
 # FIGURE line value of a log: $(1) name, $(2) log
 placed_power_figure = $$(sed -n 's/^FIGURE $(1) \([0-9][0-9]*\)$$/\1/p' $(2) | tail -n 1)
 

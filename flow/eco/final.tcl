@@ -22,7 +22,9 @@ save_stage
 read_extracted_wires $base.spef
 source flow/top/reports.tcl
 
-# Changed nets with their layers, and the boxes of nets and cells in um
+# Changed nets with their layers, and the 10 um windows of the die grid that
+# any of their shapes or any used cell touches, for the ECO's own DRC. One
+# window list serves every net, so that nets side by side share their clips.
 proc read_list {path column} {
   set channel [open $path]
   set names [lmap line [split [string trim [read $channel]] \n] {lindex $line $column}]
@@ -34,15 +36,23 @@ foreach layer $held_layers {
   lappend held_cuts [[[[ord::get_db] getTech] findLayer $layer] getLowerLayer]
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set window [expr {round($drc_window * $dbu)}]
+set windows [dict create]
+proc touch {name x_low y_low x_high y_high} {
+  for {set column [expr {$x_low / $::window}]} {$column <= $x_high / $::window} {incr column} {
+    for {set row [expr {$y_low / $::window}]} {$row <= $y_high / $::window} {incr row} {
+      if {![dict exists $::windows $column,$row] || $name ni [dict get $::windows $column,$row]} {
+        dict lappend ::windows $column,$row $name
+      }
+    }
+  }
+}
 set nets_report [open $reports/changed_nets.txt w]
-set boxes [open $reports/drc_boxes.txt w]
-puts $boxes "# box of each changed net and used spare cell, um"
 set high 0
 foreach name [read_list [flow_setting FLOW_CHANGED_NETS] 0] {
   set net [$block findNet $name]
   set layers {}
   set length 0
-  set box {}
   set shapes [odb::dbWireShapeItr]
   $shapes begin [$net getWire]
   set shape [odb::dbShape]
@@ -58,13 +68,7 @@ foreach name [read_list [flow_setting FLOW_CHANGED_NETS] 0] {
       lappend layers [[$shape getTechLayer] getName]
       incr length [expr {max([$shape getDX], [$shape getDY])}]
     }
-    set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    if {![llength $box]} {
-      set box $corners
-    }
-    lassign $box x_low y_low x_high y_high
-    set box [list [expr {min($x_low, [lindex $corners 0])}] [expr {min($y_low, [lindex $corners 1])}] \
-      [expr {max($x_high, [lindex $corners 2])}] [expr {max($y_high, [lindex $corners 3])}]]
+    touch $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
   }
   set layers [lsort -unique $layers]
   foreach layer $layers {
@@ -73,15 +77,22 @@ foreach name [read_list [flow_setting FLOW_CHANGED_NETS] 0] {
     }
   }
   puts $nets_report [format "%-44s %7.1f um  %s" $name [expr {double($length) / $dbu}] [join $layers " "]]
-  puts $boxes [format "%s %.3f %.3f %.3f %.3f" $name {*}[lmap value $box {expr {$value / double($dbu)}}]]
 }
+close $nets_report
 foreach name [read_list [flow_setting FLOW_USED_CELLS] 0] {
   set box [[$block findInst $name] getBBox]
-  puts $boxes [format "%s %.3f %.3f %.3f %.3f" $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  touch $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set boxes [open $reports/drc_boxes.txt w]
+puts $boxes "# $drc_window um windows of the die grid that the changed nets and used cells touch, um"
+foreach key [lsort -dictionary [dict keys $windows]] {
+  lassign [split $key ,] column row
+  puts $boxes "# [join [dict get $windows $key] { }]"
+  puts $boxes [format "window_%d_%d %.3f %.3f %.3f %.3f" $column $row [expr {$column * $drc_window}] [expr {$row * $drc_window}] \
+    [expr {($column + 1) * $drc_window}] [expr {($row + 1) * $drc_window}]]
 }
 close $boxes
-close $nets_report
+puts "eco: [dict size $windows] windows of $drc_window um for the DRC of the change"
 if {$high} {
   error "eco: $high wires or cuts of changed nets on the held layers"
 }

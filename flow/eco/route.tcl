@@ -56,15 +56,49 @@ foreach name $changed {
   }
 }
 
+# Keepouts that the ECO's own DRC asked for, in this session only
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach keepout $route_keepouts {
+  lassign $keepout layer x_low y_low x_high y_high
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+}
+
 set_routing_layers -signal $eco_bottom-$eco_top -clock $eco_bottom-$eco_top
 global_route -congestion_report_file $out/congestion.rpt -verbose
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $eco_bottom -top_routing_layer $eco_top -verbose 1
 
-# Every changed net routed, and on the allowed layers alone
+# Every changed net routed, and no marker of the router on one of them. The
+# router's last check also marks held wires that come near a keepout, which
+# exists in this session only, and would mark held wires against each other;
+# both are counted and left to the DRC of the change.
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] eq "NULL"} {
     error "eco route: $name has no wires"
   }
 }
+set channel [open $out/route_drc.rpt]
+set keepout_markers 0
+set held_markers 0
+set touched {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {srcs: (.*)} $line -> sources]} {
+    if {[string match *obstruction* $sources]} {
+      incr keepout_markers
+    } else {
+      incr held_markers
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.*)} $source -> name] && [lsearch -exact -sorted $changed $name] >= 0} {
+        lappend touched $name
+      }
+    }
+  }
+}
+close $channel
+if {[llength $touched]} {
+  error "eco route: markers on changed nets: [lsort -unique $touched]"
+}
+puts "eco route: no marker on a changed net; $keepout_markers between held wires and the keepouts, $held_markers between held wires"
 write_def $out/scratch.def
