@@ -17,6 +17,24 @@ cuanza_ttd,setup_slack_ns,0.051104
 cuanza_ttd,synth_cells,23058
 cuanza_ttd,timed_endpoints,50250
 cuanza_ttd,wire_length_um,697009
+cuanza_ttd_eco,bench_bsum_latency_cycles,20
+cuanza_ttd_eco,bench_elem_latency_cycles,16
+cuanza_ttd_eco,bench_pairs_per_cycle,256
+cuanza_ttd_eco,bench_power_from_ns,7678
+cuanza_ttd_eco,bench_power_to_ns,19678
+cuanza_ttd_eco,cell_area_um2,5921.11
+cuanza_ttd_eco,core_area_um2,109196
+cuanza_ttd_eco,die_area_um2,111122
+cuanza_ttd_eco,excepted_endpoints,1208
+cuanza_ttd_eco,exceptions,7
+cuanza_ttd_eco,hold_slack_ns,0.005704
+cuanza_ttd_eco,max_delays_ns,1
+cuanza_ttd_eco,period_ns,1
+cuanza_ttd_eco,power_mw,195.521
+cuanza_ttd_eco,setup_slack_ns,0.045305
+cuanza_ttd_eco,synth_cells,23032
+cuanza_ttd_eco,timed_endpoints,50456
+cuanza_ttd_eco,wire_length_um,690063
 ttd_tile,bench_bsum_latency_cycles,2
 ttd_tile,bench_power_from_ns,235531
 ttd_tile,bench_power_to_ns,247550
@@ -33,24 +51,6 @@ ttd_tile,setup_slack_ns,0.039877
 ttd_tile,synth_cells,20815
 ttd_tile,timed_endpoints,18434
 ttd_tile,wire_length_um,185069
-cuanza_ttd_eco,bench_bsum_latency_cycles,20
-cuanza_ttd_eco,bench_elem_latency_cycles,16
-cuanza_ttd_eco,bench_pairs_per_cycle,256
-cuanza_ttd_eco,bench_power_from_ns,7678
-cuanza_ttd_eco,bench_power_to_ns,19678
-cuanza_ttd_eco,cell_area_um2,5921.11
-cuanza_ttd_eco,core_area_um2,109196
-cuanza_ttd_eco,die_area_um2,111122
-cuanza_ttd_eco,excepted_endpoints,1208
-cuanza_ttd_eco,exceptions,7
-cuanza_ttd_eco,hold_slack_ns,0.005704
-cuanza_ttd_eco,max_delays_ns,1
-cuanza_ttd_eco,period_ns,1
-cuanza_ttd_eco,power_mw,213.567
-cuanza_ttd_eco,setup_slack_ns,0.045305
-cuanza_ttd_eco,synth_cells,23032
-cuanza_ttd_eco,timed_endpoints,50456
-cuanza_ttd_eco,wire_length_um,690063
 ttd_tile_eco,bench_bsum_latency_cycles,2
 ttd_tile_eco,bench_power_from_ns,235531
 ttd_tile_eco,bench_power_to_ns,247550
