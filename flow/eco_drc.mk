@@ -16,7 +16,7 @@ eco_drc_fault_rule = M2.S.1
 eco_drc_run = python3 scripts/eco_drc.py --before $(ECO_DRC_BEFORE) --after $(1) --top $(top_design) \
   --boxes $(2) --deck $(ECO_DRC_DECK) --out $(3) --jobs $(ECO_DRC_JOBS)
 
-eco-drc:
+eco-drc: $(ECO_DRC_BEFORE) $(ECO_DRC_AFTER)
 	@mkdir -p $(ECO_DRC_OUT)
 	$(call eco_drc_run,$(ECO_DRC_AFTER),$(ECO_DRC_BOXES),$(ECO_DRC_OUT)) > $(ECO_DRC_OUT)/eco_drc.log 2>&1; \
 	  status=$$?; grep '^eco-drc:' $(ECO_DRC_OUT)/eco_drc.log || tail -n 20 $(ECO_DRC_OUT)/eco_drc.log; exit $$status
@@ -25,7 +25,7 @@ eco-drc:
 # The check of the check: the ECO's top with an M2 rectangle 10 nm beside a
 # wire in the first box (or ECO_DRC_FAULT_BOX), checked on that box alone;
 # the check has to fail with a new marker of the spacing rule there
-eco-drc-fault:
+eco-drc-fault: $(ECO_DRC_AFTER)
 	@rm -rf $(eco_drc_faults) && mkdir -p $(eco_drc_faults)
 	python3 scripts/eco_drc_plant.py --gds $(ECO_DRC_AFTER) --top $(top_design) --boxes $(ECO_DRC_BOXES) \
 	  $(if $(ECO_DRC_FAULT_BOX),--box $(ECO_DRC_FAULT_BOX)) --out $(eco_drc_faults)/planted.gds \
