@@ -466,19 +466,19 @@ islands take 25.2 um2, 0.34% of its 7,399.6 um2 core, and count against the
 Release 1.3 uses nine of the top's spares and none of the tile's. They stay
 in place, keep their names and join the function by metal alone.
 
-======================  ===========  ==================================================
-cell                    kind         function in release 1.3
-======================  ===========  ==================================================
-``spare_r0_c3_sdfh_0``  SDFHx1       ``bsum_was_low``, the lock's register without reset
-``spare_r0_c3_nand2_0`` NAND2x1      ``rst_n`` and ``running``
-``spare_r0_c3_nor2_0``  NOR2x1       next state of ``bsum_was_low``
-``spare_r0_c3_oa21_0``  OA21x2       no ``elem_valid`` and no low beam-sum word
-``spare_r0_c3_ao21_0``  AO21x1       ``!in_phase`` of the new lock
-``spare_r0_c3_inv_0``   INVx1        ``rst_n`` and ``bsum_in_valid_q``, inverted
-``spare_r0_c3_nor2_1``  NOR2x1       the word valid register's input
-``spare_r0_c3_buf_0``   BUFx4        the word valid register's input, 122 um away
-``spare_r0_c1_buf_0``   BUFx4        ``running`` to the lock's island, 121 um away
-======================  ===========  ==================================================
+=======================  ===========  ==================================================
+cell                     kind         function in release 1.3
+=======================  ===========  ==================================================
+``spare_r0_c3_sdfh_0``   SDFHx1       ``bsum_was_low``, the lock's register without reset
+``spare_r0_c3_nand2_0``  NAND2x1      ``rst_n`` and ``running``
+``spare_r0_c3_nor2_0``   NOR2x1       next state of ``bsum_was_low``
+``spare_r0_c3_oa21_0``   OA21x2       no ``elem_valid`` and no low beam-sum word
+``spare_r0_c3_ao21_0``   AO21x1       ``!in_phase`` of the new lock
+``spare_r0_c3_inv_0``    INVx1        ``rst_n`` and ``bsum_in_valid_q``, inverted
+``spare_r0_c3_nor2_1``   NOR2x1       the word valid register's input
+``spare_r0_c3_buf_0``    BUFx4        the word valid register's input, 122 um away
+``spare_r0_c1_buf_0``    BUFx4        ``running`` to the lock's island, 121 um away
+=======================  ===========  ==================================================
 
 The top keeps 263 spares: island r0_c3 nine of its 17 cells (one SDFHx1, one
 NAND2x1, one INVx1, the AOI22x1, OAI22x1 and XOR2x2, one BUFx4 and the tie
