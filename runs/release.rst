@@ -3,8 +3,122 @@ Release builds
 
 Each release is built in one clean rebuild from a fresh clone of the
 repository, with ``build`` an empty link to a folder under ``/var/cache``.
-Release 1.2 is the current one; the records of releases 1.1 and 1.0 follow
-it unchanged.
+Release 1.3 is the current one; the records of releases 1.2, 1.1 and 1.0
+follow it unchanged.
+
+Release 1.3: phase lock and phase error, a metal-only ECO
+---------------------------------------------------------
+
+Release 1.3 is built from commit ``7b82e70``: release 1.2's sources and flow,
+the patches in ``eco/`` applied to a copy, and the metal-only ECO of release
+1.2's routed top (``runs/eco_1.3.rst``). The tile is release 1.2's.
+
+Commands::
+
+  git clone <repository> release13b && cd release13b
+  ln -s /var/cache/cuanza/release13b_build build
+  make signoff THREADS=8
+  signoff run signoff/ttd_tile.toml --release -j 4 --out build/release/ttd_tile
+  signoff run signoff/cuanza_ttd_eco.toml --release -j 4 --out build/release/cuanza_ttd_eco
+
+A first clean clone at ``11f9ad8`` (``THREADS=10``) passed the whole
+sign-off of both levels and the project's checks up to ``eco-drc``, which
+stopped: nothing in the run had streamed release 1.2's top, whose own
+sign-off ``make signoff`` no longer runs. Commit ``7b82e70`` makes
+``eco-drc`` build both GDS files; that clone was pulled to it and the rest of
+the chain ran there, and its build also carried the release bars of both
+levels. A second clean clone at ``7b82e70`` then ran ``make signoff`` from an
+empty build, uninterrupted. It took 68 minutes
+beside the first clone's release bars and passed: both sign-offs, every check
+of ours with its planted fault, and the hand-off (21 files, ``manifest.json``
+SHA-256 ``e038f9f1cfa450121f211c4c7f117cabea7b5f76375c12c7a2c4366e4d095d0c``,
+commit ``7b82e70``, clean). The release bars ran on the first clone's build,
+whose databases are the same (tile 18 minutes, top 57 minutes, side by side
+with the second clone's run).
+
+Both clones rebuilt release 1.2's databases exactly: the final DEF files of
+the tile (SHA-256 ``3dc47af9...d6fe1a``) and of the top (``9e46098f...ae5459``)
+equal the recorded ones, so the ECO's start check passed. The ECO's final
+DEF has SHA-256 ``7fc4483b623ea6d5c15a86308629b32af1f6b6f8875c69963e6f10dd3caf5e2e``
+in both.
+
+Verdicts
+~~~~~~~~
+
+From ``make signoff`` at ``7b82e70``::
+
+  SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  eco: start is release 1.2's top ( OK)
+  altered start: refused
+  SIGNOFF PASS cuanza_ttd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  channels: spares: 9 in use: spare_r0_c1_buf_0, spare_r0_c3_ao21_0, spare_r0_c3_buf_0, spare_r0_c3_inv_0, spare_r0_c3_nand2_0, spare_r0_c3_nor2_0, spare_r0_c3_nor2_1, spare_r0_c3_oa21_0, spare_r0_c3_sdfh_0
+  channels: PASS: 472905 checks
+  spare flop in use on a chain: refused (spare_scan)
+  flat: func SS setup overall                  +22.6 ps  ok   tile_7/feed.history[219]$_DFF_P_/QN to tile_7/interp.element[3].phase[1].filter.head[9]$_DFF_P_/D
+  flat: func FF hold  overall                   +8.9 ps  ok   tile_7/cascade.bsum_out_data[121]$_DFF_P_/QN to tile_7/window_bank.element[0].slot[2].fraction[24]$_DFF_P_/SI
+  scan budget: scan_out[2] tile   +56.5 ps, flat  +152.8 ps (tile_7, worst of 8)  ok
+  scan budget: the lowered flat slack is refused
+  scan shift: 1221 shifts, seed 1, 0 of 5 chains failed
+  scan shift: 8368 shifts, seed 1, 0 of 10 chains failed
+  eco scan: the 10 chains hold release 1.2's flops in release 1.2's order
+  cut corners: 193612 V1 cuts, 0 corners under 30 nm
+  top core reset, elem_valid from cycle 7, layout: pass
+  top core reset, elem_valid from cycle 7, layout: FAIL, exit 1, see build/eco/reset_layout/fault/top_core_7.log   (the planted fault)
+  eco-drc: PASS 27 boxes, no new marker
+  eco-drc: new M2.S.1 window_8_0 80.485 1.089 80.915 1.099   (the planted fault)
+  ttd_tile: proof exit 0 after 7 s
+  cuanza_ttd: proof exit 0 after 4 s
+  placed power: own cells 21.91 mW, 8 macros with added power 55.45 mW, 8 tiles at 14.70 mW, total 194.97 mW
+  placed power: VSS worst drop 11.00 mV (1.57% of 0.70 V) at load_slew34301, VSS, M1, 299.7540, 2.7000, over 32476 pins
+  views: PASS
+  manifest: 21 files, commit 7b82e70040de2f934312ef0188f4dab94aeaa860 (clean)
+
+The release bars::
+
+  ttd_tile        SIGNOFF PASS ttd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  cuanza_ttd_eco  SIGNOFF PASS cuanza_ttd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Figures
+~~~~~~~
+
+===================================  ==========================  ==========================
+figure                               ``ttd_tile``                ``cuanza_ttd_eco``
+===================================  ==========================  ==========================
+setup slack, sign-off                +39.9 ps                    +51.1 ps
+hold slack, sign-off                 +8.7 ps                     +8.6 ps
+cells, synthesis                     20,815                      23,036
+spare cells                          204 in 12 islands           272 in 16 islands, 9 in use
+cells added, removed, moved, sized   -                           0, 0, 0, 0
+nets rerouted                        -                           20 (goal at most 20)
+die area                             7,786.2 um2                 111,122 um2
+power, TT, mission window            14.07 mW (goal 14.7)        195.5 mW (goal 200.4)
+static IR drop, worst rail           0.77% (limit 1%)            1.82% (limit 2%)
+DRC, windows drawn                   0 markers, 36 of 88         0 markers, 226 of 1127
+DRC of the ECO's windows             -                           no new marker in 27
+mutants, all / control               30 of 30, 19 of 20          30 of 30, 18 of 20
+line and branch coverage             100%, 100%                  100%, 100%
+beam-sum latency                     2 cycles                    20 cycles
+element latency less the delay       -                           16 cycles
+===================================  ==========================  ==========================
+
+Flat timing of the ECO top with release 1.2's tiles reads +22.6 ps setup at
+SS and +8.9 ps hold at FF, clock insertion 497.9 ps and spread 30.3 ps, as
+release 1.2. The scan budget's flat slack through tile 7 now reads +132.4 to
++165.7 ps, 32 ps more than release 1.2's: the new register joins
+``clk_core``, and flat timing's output budgets now count from a tile 7
+register at the same mean arrival (446.6 ps), whose clock path the launch
+shares. The tile's own slack on each ``scan_out`` is unchanged.
+
+Not checked or open
+~~~~~~~~~~~~~~~~~~~
+
+- The lock's new register is a spare flop on no scan chain; scan does not
+  test it.
+- The kit's deck, which the ECO's own DRC runs, does not flag a wire of the
+  minimum width closer than the spacing rule beside another, and sign-off's
+  DRC samples windows.
+- The tile's mutant 98 and the top's mutants 91 and 99 survive, as before.
+- The window and crossbar are checked only by the held benches.
 
 Release 1.2: power recovery and spare cells
 -------------------------------------------
@@ -103,7 +217,7 @@ DRC, windows drawn                   0 markers, 36 of 88         0 markers, 226 
 mutants, all / control               30 of 30, 19 of 20          30 of 30, 18 of 20
 line and branch coverage             100%, 100%                  100%, 100%
 beam-sum latency                     2 cycles                    20 cycles
-element latency less the delay                                   16 cycles
+element latency less the delay       -                           16 cycles
 ===================================  ==========================  ==========================
 
 The tile's insertion, spread, hold buffers and SLVT share come from ``make
@@ -334,7 +448,7 @@ DRC, windows drawn                   0 markers, 36 of 88         0 markers, 226 
 mutants, all / control               30 of 30, 19 of 20          30 of 30, 18 of 20
 line and branch coverage             100%, 100%                  100%, 100%
 beam-sum latency                     2 cycles                    20 cycles
-element latency less the delay                                   16 cycles
+element latency less the delay       -                           16 cycles
 ===================================  ==========================  ==========================
 
 The tile's synthesis count is that of the changed RTL, against which
@@ -442,7 +556,7 @@ DRC, windows drawn                   0 markers, 36 of 88         0 markers, 226 
 mutants, all / control               30 of 30, 20 of 20          30 of 30, 18 of 20
 line and branch coverage             100%, 100%                  100%, 100%
 beam-sum latency                     2 cycles                    20 cycles
-element latency less the delay                                   16 cycles
+element latency less the delay       -                           16 cycles
 ===================================  ==========================  ==========================
 
 The top's slacks come from the tiles' Liberty views, and paths through the

@@ -315,3 +315,17 @@ reached by that run.
        to the recorded one
      - tile 14.07 mW, chip 195.5 mW; placed top 194.97 mW, drop VDD 1.60% /
        VSS 1.57%
+   * - eco_1.3, release (1.3)
+     - both
+     - ``11f9ad8`` pulled to ``7b82e70``; ``7b82e70``
+     - clean clones: ``make signoff`` (release 1.2's levels, the ECO, sign-off
+       of ``ttd_tile`` and ``cuanza_ttd_eco``, own checks, hand-off); release
+       bars of both levels
+     - tile +39.9 ps, top +51.1 ps, flat +22.6 ps (sign-off, flat)
+     - 0
+     - tile +8.7 ps, top +8.6 ps, flat +8.9 ps at FF
+     - none
+     - sign-off drc passes at both levels; no new marker in the ECO's 27
+       windows; 0 router markers on the 20 changed nets
+     - tile 14.07 mW, chip 195.5 mW; 0 cells added, removed, moved or resized,
+       20 nets rerouted
