@@ -26,6 +26,27 @@ and sees the check refuse it::
   build/cuanza_ttd/final/cuanza_ttd.def: FAILED
   altered start: refused
 
+Tests on release 1.2's RTL
+--------------------------
+
+``eco/bench.patch`` adds five tests to the chip bench (design review, rows M3
+and M4). ``make eco-sim-release12`` runs each alone with the patched bench
+and model on release 1.2's RTL, at commit ``cf91383``: the four tests of
+changed rules fail there and the test of the kept rule passes::
+
+  phase_error_held fails on release 1.2, as expected
+    BENCH FAIL phase_error_held: load 1 after two odd-cycle samples: phase_error read back as 0, expected 1
+  phase_error_stream fails on release 1.2, as expected
+    BENCH FAIL phase_error_stream: load 1 with the element stream on the odd phase: phase_error read back as 0, expected 1
+  phase_error_ring_reset fails on release 1.2, as expected
+    BENCH FAIL phase_error_ring_reset: load right after a ring reset of 3 cycles: phase_error read back as 0, expected 1
+  lock_mid_traffic fails on release 1.2, as expected
+    BENCH FAIL lock_mid_traffic: core reset of 3 cycles, first accepted cycle odd in the array: bsum_out_valid 1 for the word of cycle 8238, expected 0 with the lock in cycle 8239
+  lock_bsum_start passes on release 1.2, as expected
+
+On release 1.3's RTL and on both of its netlists all 12 runs pass (sign-off's
+bench and gate simulation of ``cuanza_ttd_eco``).
+
 Netlist change
 --------------
 

@@ -22,19 +22,19 @@ cuanza_ttd_eco,bench_elem_latency_cycles,16
 cuanza_ttd_eco,bench_pairs_per_cycle,256
 cuanza_ttd_eco,bench_power_from_ns,7678
 cuanza_ttd_eco,bench_power_to_ns,19678
-cuanza_ttd_eco,cell_area_um2,5921.11
+cuanza_ttd_eco,cell_area_um2,5921.39
 cuanza_ttd_eco,core_area_um2,109196
 cuanza_ttd_eco,die_area_um2,111122
 cuanza_ttd_eco,excepted_endpoints,1208
 cuanza_ttd_eco,exceptions,7
-cuanza_ttd_eco,hold_slack_ns,0.005704
+cuanza_ttd_eco,hold_slack_ns,0.008594
 cuanza_ttd_eco,max_delays_ns,1
 cuanza_ttd_eco,period_ns,1
 cuanza_ttd_eco,power_mw,195.521
-cuanza_ttd_eco,setup_slack_ns,0.045305
-cuanza_ttd_eco,synth_cells,23032
+cuanza_ttd_eco,setup_slack_ns,0.051104
+cuanza_ttd_eco,synth_cells,23036
 cuanza_ttd_eco,timed_endpoints,50456
-cuanza_ttd_eco,wire_length_um,690063
+cuanza_ttd_eco,wire_length_um,697314
 ttd_tile,bench_bsum_latency_cycles,2
 ttd_tile,bench_power_from_ns,235531
 ttd_tile,bench_power_to_ns,247550
