@@ -118,8 +118,11 @@ zero to every beam until its windows have refilled and the first beam switch
 after the reset has been accepted, which loads every tile's matrix on the same
 beam sample. A chip that is reset alone, or brought up after the others of a
 panel, therefore leaves the steered sums of the chips behind it untouched
-(each beam 1/16 weaker) until the controller switches it. Release 1.0 added
-the tiles' unsteered tap-0 sums in that time.
+(each beam 1/16 weaker) until the controller switches it, provided its element
+stream runs. Without one, and with a beam-sum stream that never pauses, it
+stays unlocked and passes no beam-sum word as valid, so the sums of every chip
+before it are dropped. Release 1.0 added the tiles' unsteered tap-0 sums in
+that time.
 
 A controller learns that the chip contributes from the eight tile ``ready``
 bits of a ring load, which read 1 only once the windows have refilled and a
@@ -161,7 +164,8 @@ The chip brings the block up in this order.
 3. Start the streams. The first ``elem_valid``, or the first word of a
    beam-sum stream that starts after the reset, fixes the sample phase.
 4. Load the whole ring, wait seven ``ring_clk`` cycles and raise
-   ``beam_switch``. Read ``accepted_toggle`` with the next load. Until that
+   ``beam_switch``. Read ``accepted_toggle`` with the next load that starts
+   at least three ``ring_clk`` cycles after the request. Until that
    switch is accepted, the chip adds nothing to the beams.
 5. Load the ring again (or go on with the next image) and check that all
    eight tile ``ready`` bits read 1: the chip now contributes.
@@ -185,20 +189,22 @@ Configuration ring. We load and switch as follows.
    ``ring_en`` high. The early busy flag falls six edges after that cycle, and
    the top needs about three ``clk_core`` cycles to see it.
 3. Raise ``beam_switch`` for at least one cycle after at least one low cycle.
-   Keep requests at least 32 cycles apart. The new matrix and coarse delays
-   apply from the beam sample whose even word reaches ``bsum_in`` 12 or 13
-   cycles after the request.
-4. Read ``accepted_toggle`` and ``refused_toggle`` with the next load to confirm
-   the switch, and the tile ``ready`` bits to confirm that the chip
-   contributes.
+   Leave at least 32 cycles after an accepted request before the next one; a
+   core reset ends that wait (interface specification, section Beam switch).
+   The new matrix and coarse delays apply from the beam sample whose even word
+   reaches ``bsum_in`` 12 or 13 cycles after the request.
+4. Read ``accepted_toggle`` and ``refused_toggle`` with the next load that
+   starts at least three ``ring_clk`` cycles after the request to confirm the
+   switch, and the tile ``ready`` bits to confirm that the chip contributes.
 
 A request during a load is refused. One within about three ``clk_core`` cycles
 of the early flag changing may go either way. In every case a switch is applied
 to all tiles or to none, so after a core reset the chip contributes whole or
 not at all. A new load can start right after a request,
 because the shadows change only at the first shift, four ``ring_clk`` cycles
-after ``ring_en`` is sampled. After a ring reset the controller must hold
-``ring_en`` low for at least one cycle before a new load.
+after ``ring_en`` is sampled, but its status may not yet show the request's
+outcome (step 4). After a ring reset the controller must hold ``ring_en`` low
+for at least one cycle before a new load.
 
 Scan
 ----

@@ -364,9 +364,11 @@ segment has ``2 + 16 * 4 * ceil(log2(4W))`` bits.
 
 Read-only bits take the value of their status in every ``ring_clk`` cycle in
 which the late busy flag is low, and shift like the other bits during a burst,
-so a burst shifts out the status as it was when the burst began. The value
-shifted into them is lost once the late flag falls at the end of a complete
-load. What they hold in and just after a ring reset is given under Resets.
+so a burst shifts out the status as it was when the burst began. Core status
+reaches these positions through two-stage synchronizers, so a burst shows the
+outcome of a beam switch request only if its first ``ring_en`` comes at least
+three ``ring_clk`` cycles after the request. The value shifted into them is
+lost once the late flag falls at the end of a complete load. What they hold in and just after a ring reset is given under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -415,10 +417,12 @@ Beam switch
 -----------
 
 A request is a cycle in which ``beam_switch`` is sampled high after it was
-sampled low in the previous cycle. A request at pin cycle ``c_s`` is accepted
-when all of these hold in that cycle: the core is out of reset and the phase is
-locked, the ring shows idle and ``loaded`` through the top's synchronizer, and
-no accepted request lies in the 31 cycles before it. Otherwise it is refused.
+sampled low in the previous cycle. The previous cycle counts also while the
+core reset acts. A request at pin cycle ``c_s`` is accepted when all of these
+hold in that cycle: the core is out of reset and the phase is locked (the lock
+cycle counts), the ring shows idle and ``loaded`` through the top's
+synchronizer, and no request accepted since the last core reset lies in the 31
+cycles before it. Otherwise it is refused.
 The synchronizer takes two ``clk_core`` edges, so a request within about three
 cycles of the early flag changing may go either way; every other request is
 decided by the rule above.
@@ -481,9 +485,10 @@ same counts hold for ``ring_rst_n`` and ``ring_en`` on ``ring_clk``.
 
 A core reset alone sets, in every feeder and tile in the same cycle: the phase
 free (no lock), every active coarse delay to ``D_MIN``, every active tap index
-to 0, no swap in flight, every tile not loaded and not ready, and
-``phase_error`` cleared. ``bsum_out_valid`` is low for every word that entered
-while the core was in reset or before the lock. The shadow matrices,
+to 0, no swap in flight, every tile not loaded and not ready,
+``accepted_toggle``, ``refused_toggle`` and every ``swap_toggle`` cleared to 0,
+and ``phase_error`` cleared. ``bsum_out_valid`` is low for every word that
+entered while the core was in reset or before the lock. The shadow matrices,
 shadow coarse delays and the ring state are kept. The chip then adds nothing
 to the beams until the first accepted beam switch after the reset (see
 Contribution), also where its windows have refilled long before.
@@ -493,8 +498,8 @@ A controller reads whether the chip contributes from the eight tile
 refilled and a switch has been accepted since the last core reset. A core
 reset that the controller did not cause therefore shows as eight zeros in the
 next load. ``accepted_toggle`` is no such indication, since it reports only the
-top's decision on a request. A core reset clears it to 0, so after one it
-changes only if it was 1, and a change then looks like an accepted switch.
+top's decision on a request. After a core reset it changes only if it was 1,
+and a change then looks like an accepted switch.
 
 A ring reset alone stops any burst, clears ``loaded``, and keeps the shadow
 contents and ``phase_error``. Until ``ring_en`` has been sampled low after the ring reset, it is
@@ -538,8 +543,9 @@ Where requests meet
 
    * - requests
      - outcome
-   * - two requests less than 32 cycles apart
-     - the later one is refused
+   * - a request less than 32 cycles after one accepted since the last core
+       reset
+     - it is refused (see Beam switch)
    * - a request and a ring burst
      - decided by the early flag as seen through the synchronizer
    * - a request and a core reset

@@ -328,8 +328,9 @@ word reaches ``bsum_in`` in the first even cycle at or after ``c_s + 12``. The
 top sets the ``swap`` marker on the odd word just ahead of that sample, so
 every tile swaps for the same output beam sample, and it switches each feeder's
 coarse delays at the sample that matches its tile's place in the cascade.
-Requests less than 32 cycles after an accepted one are refused. The cycle
-rules are in the interface specification, section Beam switch.
+A request less than 32 cycles after one accepted since the last core reset
+is refused. The cycle rules are in the interface specification, section Beam
+switch.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -528,8 +529,11 @@ clock at the pin, a ``bsum_out`` register launched at 595 ps would reach the
 pin about 140 ps late, and the inputs would miss hold by about 280 ps.
 
 The hop from register B of one tile to register A of the next must close in
-one cycle at the slow and the fast corner. The tile pads its inputs for hold
-by an amount budgeted from the skew between tiles.
+one cycle at the slow and the fast corner. The tile's constraints give every
+input a minimum input delay of 0, and the tile's hold repair keeps a flat
+10 ps in hand at the slow and the fast corner; nothing is budgeted from the
+skew between tiles. The hop meets hold because the top's sign-off times it with
+the tiles' timing views, and flat timing checks it across the hierarchy.
 
 Budgets
 -------
@@ -546,7 +550,8 @@ output delay in ``func``        ``bsum_out`` 400 ps, ring 10 ns                 
 port delays in ``shift``        4 ns on every port                                   ring's 10 ns in ``func`` only
 uncertainty                     setup 30 ps, hold 8 ps                               in every mode
 clock insertion and skew        at most 595 ps and 100 ps                            measured flat
-hop between tiles               one cycle at SS and FF                               tile input hold padding
+hop between tiles               one cycle at SS and FF                               timed at the top with the tiles'
+                                                                                     views, checked by flat timing
 SRAM inputs                     about 50 ps of hold at every corner (est.)           hold buffers beside the pins
 hold buffers                    under 8% of tile cell area
 SLVT cells                      at most 25% of cells                                 RVT, then LVT, SLVT where needed
